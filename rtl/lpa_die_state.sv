@@ -94,6 +94,24 @@ module lpa_die_state (
     logic        ready_status;
   } beat_t;
 
+  // Subtract two times in blocks of 13 bits
+  // Each block is taken both with and without a borrow from the blocks
+  // below, and the borrow picks one through gates rather than a multiplexer.
+  // Synthesis then can not fold the pair into one subtraction with a carry
+  // input, which abc maps as a carry rippling through all 52 bits.
+  function automatic logic [51:0] time_difference(input logic [51:0] later, input logic [51:0] earlier);
+    logic [13:0] plain;
+    logic [13:0] borrowed;
+    logic        borrow;
+    borrow = 1'b0;
+    for (int block = 0; block < 4; block++) begin
+      plain = {1'b0, later[13 * block +: 13]} - {1'b0, earlier[13 * block +: 13]};
+      borrowed = {1'b0, later[13 * block +: 13]} + {1'b1, ~earlier[13 * block +: 13]};
+      time_difference[13 * block +: 13] = (plain[12:0] & {13{~borrow}}) | (borrowed[12:0] & {13{borrow}});
+      borrow = (plain[13] & ~borrow) | (borrowed[13] & borrow);
+    end
+  endfunction
+
   // Compare elapsed time with a limit
   // A negative elapsed time counts as too soon. A limit of zero checks nothing.
   function automatic logic too_soon(input logic [51:0] elapsed, input logic [15:0] limit);
@@ -268,7 +286,7 @@ module lpa_die_state (
   logic [51:0] written_elapsed;
   logic [51:0] stored_change_elapsed;
 
-  assign written_difference = dec_time - stage4.last_time;
+  assign written_difference = time_difference(dec_time, stage4.last_time);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,9 +294,9 @@ module lpa_die_state (
       written_elapsed <= 52'd0;
       stored_change_elapsed <= 52'd0;
     end else begin
-      newer_elapsed <= dec_time - stage3.last_time;
+      newer_elapsed <= time_difference(dec_time, stage3.last_time);
       written_elapsed <= written_difference;
-      stored_change_elapsed <= changed[dec_ce] ? written_difference : (dec_time - change_time_q[dec_ce]);
+      stored_change_elapsed <= changed[dec_ce] ? written_difference : time_difference(dec_time, change_time_q[dec_ce]);
     end
   end
 
@@ -451,7 +469,7 @@ module lpa_die_state (
     end
   end
 
-  assign stored_elapsed = stage4.first_time - stored_time;
+  assign stored_elapsed = time_difference(stage4.first_time, stored_time);
   assign stored_short = too_soon(stored_elapsed, stored_limit);
 
   always_comb begin

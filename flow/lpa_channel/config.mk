@@ -20,13 +20,13 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 # Map at the slow corner, where the clock is closed
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Map for 6 ns of logic in the 8.5 ns cycle
-# abc counts only gate delays, and recovers area on every cone up to its
-# target. At 8.5 ns it took the whole cycle for logic, leaving nothing for the
-# clock-to-output, setup and uncertainty (about 1.1 ns at the slow corner) or
-# for the wires, and the die state's subtractions became ripple chains. The
-# target leaves about 1.4 ns for the placed wires.
-export ABC_CLOCK_PERIOD_IN_PS = 6000
+# No delay target for abc
+# The flow's area script for abc reads no delay target, so
+# ABC_CLOCK_PERIOD_IN_PS changes nothing here: at 8.5 and 5 ns the netlist
+# came out the same. abc recovers area on every cone up to the longest one,
+# which turned the die state's 52-bit subtractions into carries rippling
+# through 44 gates (run channel-route-2). The die state therefore subtracts
+# times in blocks of 13 bits with a carry select in its RTL.
 
 # Map with abc's area script, which gave shorter paths than the default
 # script on this kit.

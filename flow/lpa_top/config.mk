@@ -23,11 +23,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Map at the slow corner, where the clock is closed
-# abc is given 6 ns of the 8.5 ns cycle, as in the partition: at the full
-# cycle it recovered area until each cone filled it, with nothing left for the
-# flops, the uncertainty and the wires.
+# The flow's area script for abc reads no delay target, so none is set here
+# (see the partition's settings).
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ABC_CLOCK_PERIOD_IN_PS = 6000
 export ABC_AREA = 1
 
 # Keep every module
