@@ -65,8 +65,14 @@ CHANNEL_PDN_ENV = \
   SRAM_STRAP_PITCH=12.0
 
 # Placement
+# Repair holds every net's capacitance this many percent below the kit's
+# 0.3 pF, in placement and in the repairs of later stages
+CHANNEL_CAP_MARGIN = 50
+
 CHANNEL_PLACE_ENV = \
   PLACE_DENSITY=0.62 \
+  CAPTURE_REACH=30 \
+  CAP_MARGIN=$(CHANNEL_CAP_MARGIN) \
   PIN_ZONE="$(CHANNEL_PIN_ZONE)" \
   PIN_GROUPS="$(CHANNEL_PIN_GROUPS)" \
   SCAN_CHAINS=4

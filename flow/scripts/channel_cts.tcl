@@ -83,7 +83,7 @@ report_corners "tree grt" $report
 # A gate that drives a detour (a NAND3 into 0.15 pF, 1.5 ns) stays under the
 # kit's slew limit of 2.5 ns, and setup repair left it in place. A slew
 # margin buffers every such net.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup, then hold
 # Hold goes last so that setup repair can not undo it. The SRAM inputs need

@@ -111,26 +111,12 @@ set zone_middle [expr {([tcl::mathfunc::min {*}[lmap entry $order {lindex $entry
 set order [lsort -command [list apply {{middle a b} {
   expr {abs([lindex $a 0] - $middle) < abs([lindex $b 0] - $middle) ? -1 : 1}
 }} $zone_middle] $order]
-set widest {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set family [regsub {_[0-9]+$} [$master getName] {}]
-    if { ![dict exists $widest $family] || [dict get $widest $family] < [$master getWidth] } {
-      dict set widest $family [$master getWidth]
-    }
-  }
-}
+set widest [widest_in_family]
 set farthest 0
 foreach entry $order {
   lassign $entry pin_x pin_y inst
   set width [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]]
-  set best {}
-  foreach row $rows {
-    set candidate [nearest_gap $row $width $pin_x $pin_y]
-    if { $candidate ne {} && ($best eq {} || [lindex $candidate 0] < [lindex $best 0]) } {
-      set best [concat $candidate [list $row]]
-    }
-  }
+  set best [nearest_site $rows $width $pin_x $pin_y]
   if { $best eq {} } {
     error "place: no room near the pins for [$inst getName]"
   }
@@ -159,11 +145,20 @@ execute_dft_plan
 # left about a nanosecond of buffers on the die state's paths from the SRAM
 # capture registers.
 buffer_ports
+
+# Fix the flops that an SRAM output drives beside their pins
+# Left to the timing-driven placer, they loaded six SRAM outputs over their
+# 64 fF limit in sign-off, up to 82.6 fF (run channel-route-1).
+fix_capture_flops $::env(CAPTURE_REACH)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # Repair slew, capacitance and fanout, then legalize
+# Capacitance is held CAP_MARGIN percent below the kit's 0.3 pF, so that
+# no long net is left on one small driver: a 1x buffer and a 2x NAND2 on
+# wires of 217 and 272 fF took 2.1 ns of the die state's worst path at the
+# slow corner in sign-off (run channel-route-1).
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
 # Repair setup on every failing endpoint, with a margin
@@ -181,7 +176,7 @@ foreach round {1 2} {
 # Remove the chains of repair buffers
 if { [remove_buffer_chains] > 0 } {
   estimate_parasitics -placement
-  repair_design
+  repair_design -cap_margin $::env(CAP_MARGIN)
   detailed_placement
 }
 optimize_mirroring

@@ -72,7 +72,7 @@ if { $step eq "global" } {
   # remove_buffers crashes once global routes exist, so this comes first.
   if { [remove_buffer_chains] > 0 } {
     estimate_parasitics -placement
-    repair_design -slew_margin $::env(SLEW_MARGIN)
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   }
   detailed_placement
   global_connect
@@ -89,7 +89,7 @@ if { $step eq "global" } {
 
   # Repair slew and capacitance on the routed lengths
   # The slew margin drives the detours, as at the clock tree.
-  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt

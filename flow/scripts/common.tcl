@@ -384,6 +384,18 @@ proc nearest_gap { row width pin_x pin_y } {
   return $best
 }
 
+# Nearest free place for a cell over several rows, as {distance x row}
+proc nearest_site { rows width pin_x pin_y } {
+  set best {}
+  foreach row $rows {
+    set candidate [nearest_gap $row $width $pin_x $pin_y]
+    if { $candidate ne {} && ($best eq {} || [lindex $candidate 0] < [lindex $best 0]) } {
+      set best [concat $candidate [list $row]]
+    }
+  }
+  return $best
+}
+
 # Order one column of flops
 # The column is cut into bands of equal height, which the chain crosses
 # back and forth, from the bottom up or from the top down.
@@ -460,4 +472,108 @@ proc legalize { } {
     }
     puts "region $region_name: rebuilt with $members cells"
   }
+}
+
+# Width of the widest drive strength of each cell family, by family name
+proc widest_in_family { } {
+  set widest {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set family [regsub {_[0-9]+$} [$master getName] {}]
+      if { ![dict exists $widest $family] || [dict get $widest $family] < [$master getWidth] } {
+        dict set widest $family [$master getWidth]
+      }
+    }
+  }
+  return $widest
+}
+
+# Fix each flop that an SRAM output drives at the free site nearest its pin
+# Left to the placer, such flops lay away from the macros, and the read
+# missed behind long wires and buffers, or loaded the SRAM's output over its
+# limit. Each flop is given the width of its widest drive strength, so that
+# repair can size it up in place, and is fixed, so that its fanout can not
+# pull it away. Rows already holding fixed cells keep their taken stretches
+# in ::occupied. Returns the number of flops fixed.
+proc fix_capture_flops { reach_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flops [dict create]
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set flops [sta::sta_to_db_inst $cell] 1
+  }
+  set captures {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || ![get_property [get_lib_cells */[$master getName]] is_memory] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if { !$found } {
+        error "place: no shape for pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [dict exists $flops [$load getInst]] } {
+          lappend captures [list $pin_x $pin_y [$load getInst]]
+        }
+      }
+    }
+  }
+  if { [llength $captures] == 0 } {
+    error "place: no flop is driven by an SRAM output"
+  }
+
+  # Rows within reach of an SRAM pin
+  set reach [expr {round($reach_um * $dbu)}]
+  set rows {}
+  if { ![info exists ::occupied] } {
+    set ::occupied [dict create]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    foreach capture $captures {
+      lassign $capture pin_x pin_y
+      if { abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) <= $reach
+           && [$box xMin] - $reach <= $pin_x && $pin_x <= [$box xMax] + $reach } {
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$site getWidth] [$site getHeight]]
+        if { ![dict exists $::occupied [list [$box yMin] [$box xMin]]] } {
+          dict set ::occupied [list [$box yMin] [$box xMin]] {}
+        }
+        break
+      }
+    }
+  }
+
+  # Each flop at the free site nearest its pin
+  set widest [widest_in_family]
+  set farthest 0
+  set fixed 0
+  foreach capture [lsort -integer -index 0 $captures] {
+    lassign $capture pin_x pin_y inst
+    if { [$inst getPlacementStatus] eq "FIRM" } {
+      continue
+    }
+    set width [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]]
+    set best [nearest_site $rows $width $pin_x $pin_y]
+    if { $best eq {} || [lindex $best 0] > 2 * $reach } {
+      error "place: no free site within reach of the SRAM pin for [$inst getName]"
+    }
+    lassign $best distance x row
+    set key [lrange $row 0 1]
+    dict set ::occupied $key [lsort -integer -index 0 [concat [dict get $::occupied $key] [list [list $x [expr {$x + $width}]]]]]
+    $inst setOrient [lindex $row 3]
+    $inst setLocation $x [lindex $row 0]
+    $inst setPlacementStatus FIRM
+    set farthest [expr {max($farthest, $distance)}]
+    incr fixed
+  }
+  puts [format "place: %d capture flops fixed beside their SRAM pins, at most %.1f um away" \
+    [llength [lsort -unique -index 2 $captures]] [expr {double($farthest) / $dbu}]]
+  return $fixed
 }
