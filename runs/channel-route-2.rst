@@ -47,9 +47,10 @@ state, mapped by abc as chains of 44 gates:
 
 Placement gave them 0.245 ns, and the longer routes after the tree took
 0.75 ns more. Repair on global routes only sizes and swaps cells here, and
-that does not shorten a chain of 44 gates. Synthesis maps the partition for
-6 ns of logic, at which abc still sees these cones as met. The next run maps
-for 5 ns (channel-route-3).
+that does not shorten a chain of 44 gates. The flow's area script for abc
+takes no delay target, so a synthesis at 5 ns in place of 6 ns gave the same
+netlist and the same result. The die state now subtracts in 13-bit
+carry-select blocks (channel-route-3).
 
 Not run: detailed routing, ECO, final, GDS and sign-off on this placement.
 The SRAM output loads were not measured, since the run ended before
