@@ -1755,6 +1755,58 @@ module lpa_tb;
       check_all_drops("review3 slow_bus_horizon");
     endtask
 
+    // A quiet channel's horizon that jumps past another channel's backlog. The quiet channel holds old pre-trigger
+    // records, so its horizon stays far behind while it drains, and a slow beat reaches it after the trigger with
+    // a first edge ahead of every backlog record. The backlog waits at the merge until the slow beat's record has
+    // left, and the quiet channel's horizon then moves past the whole backlog in one step.
+    task horizon_jump(int quiet, int backlog, int offset);
+      string where;
+      longint start;
+      longint unsigned quiet_launched;
+      longint unsigned backlog_launched;
+      int guard;
+
+      where = $sformatf("horizon_jump, channel %0d quiet, channel %0d backlog", quiet, backlog);
+      case_name(where);
+      for (int c = 0; c < 4; c++) comparator(c, 0, 64'd0, 64'd0, (c == quiet || c == backlog) ? 4'b0001 : 4'b0000);
+      arm();
+
+      // Fill the quiet channel's history, then leave it quiet
+      note($sformatf("channel %0d: 200 pre-trigger beats, then quiet for 300 cycles", quiet));
+      plain_beats(quiet, 200);
+      wait_quiet(300);
+      force_trigger();
+
+      // Slow beat under the backlog
+      // The slow beat reaches the pins 168 ns after its first edge, on a clk edge so that it is not held a
+      // cycle past the PHY contract. The backlog's beats start after it and are formed while the quiet
+      // channel still drains, so they wait at the merge until the drain ends.
+      start = lpa_phy_pkg::future_ns(40) - 168;
+      quiet_launched = launches[quiet];
+      backlog_launched = launches[backlog];
+      send(quiet, TYPE_DATA_OUT, 0, 4, random32(), 1, 120, -1, start, 48);
+      for (int k = 0; k < 20; k++) send(backlog, TYPE_COMMAND, k % 8, 1, 32'h70, 1, 0, -1, start + offset + 10 * k);
+      note($sformatf("channel %0d: slow beat from %0d ns, channel %0d: 20 beats from %0d ns", quiet, start, backlog, start + offset));
+
+      // Check that the drain still holds the quiet channel's horizon when the slow beat arrives
+      guard = 0;
+      while (launches[quiet] == quiet_launched && guard <= 2000) begin
+        @(negedge clk);
+        guard++;
+      end
+      wait_cycles(1);
+      if (guard > 2000) fail($sformatf("%s: slow beat never launched", where));
+      note($sformatf("slow beat launched, %0d records of channel %0d and %0d of channel %0d still owed",
+                     lpa_model_pkg::outstanding(quiet), quiet, lpa_model_pkg::outstanding(backlog), backlog));
+      if (lpa_model_pkg::outstanding(quiet) < 2) fail($sformatf("%s: channel %0d drained before its slow beat arrived", where, quiet));
+      if (lpa_model_pkg::outstanding(backlog) < int'(launches[backlog] - backlog_launched)) fail($sformatf("%s: part of the backlog left before the slow beat arrived", where));
+
+      wait_quiet();
+      wait_sent(where);
+      check_all_drops(where);
+      note($sformatf("%s: %0d records received so far", where, lpa_model_pkg::records_received));
+    endtask
+
     task test_order();
       start_up();
       load_back_before_records();
@@ -1762,6 +1814,8 @@ module lpa_tb;
       order_case("channel 3 deep, channel 2 later, channel 0 idle, slow credits", 3, 2, 1, CREDITS_SLOW);
       order_case("channel 2 deep, channel 0 later, channel 1 idle", 2, 0, 3, CREDITS_AT_ONCE);
       review_slow_bus();
+      horizon_jump(1, 2, 5);
+      horizon_jump(3, 0, 0);
     endtask
 
     // Times across wraps (design review R2 and S5)
