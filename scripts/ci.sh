@@ -31,6 +31,9 @@ check lock signoff lock
 check channel-function signoff run signoff/lpa_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-channel -j "$THREADS"
 check top-function signoff run signoff/lpa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top -j "$THREADS"
 check fourstate make fourstate
+check time-difference tests/equiv/run.sh
+check phy-views make phy-views
+check phy-rebuilt signoff run signoff/lpa_top.toml --only rebuilt --out build/signoff/ci-top-rebuilt -j "$THREADS"
 check channel-place make channel-place THREADS="$THREADS"
 check floorplan-targets make check-floorplan
 check channel-early signoff run signoff/lpa_channel.toml --early build/lpa_channel/3_place.odb --out build/signoff/ci-channel-early -j "$THREADS"

@@ -24,9 +24,14 @@ model = ["tb/lpa_phy_model.sv"]
 
 [[macro]]
 name = "lpa_channel"
-lef = "build/lpa_channel/views/lpa_channel.lef"
+lef = "build/lpa_channel/views_final/lpa_channel.lef"
 gds = "build/lpa_channel/6_final.gds"
-lib = { slow = "build/lpa_channel/views/lpa_channel_slow.lib", typical = "build/lpa_channel/views/lpa_channel_typ.lib", fast = "build/lpa_channel/views/lpa_channel_fast.lib" }
+lib = { slow = "build/lpa_channel/views_final/lpa_channel_slow.lib", typical = "build/lpa_channel/views_final/lpa_channel_typ.lib", fast = "build/lpa_channel/views_final/lpa_channel_fast.lib" }
+
+# the PHY's abstract is written by scripts/make_phy_lef.py (make phy-views)
+[[rebuilt]]
+committed = "views/lpa_phy.lef"
+built = "build/views/lpa_phy.lef"
 
 # probe inputs pass straight to the PHY's analog front end
 [[timing.analog_port]]
