@@ -90,7 +90,13 @@ TOP_PDN_ENV = \
 # The logic region is filled to 53% at the floorplan, and with the pin
 # density adjustment the global placer sees about 58% there. At a target
 # density of 0.60 a run stopped on GPL-0305 (a step length of NaN), so 0.70
-# is used. The placer still reverts to its snapshot at about 20% overflow.
+# is used. The placer diverges on the cells outside the region and reverts
+# to a snapshot in which the region is still at about 30% overflow and
+# clumped; global routing of such a placement overflowed by 11,757 inside
+# the merge (run top-route-3). The first pass therefore stops at
+# FIRST_OVERFLOW, short of where every top run diverged, and the region is
+# placed a second time on its own at REGION_DENSITY, with the other cells
+# held. At 0.60 and 0.65 that pass ended at the 10% overflow target.
 # Four chains in the clk domain and one in the apb_clk domain take scan_in
 # and scan_out from bit 16 up, after the partitions' sixteen. The NAND probe
 # inputs run straight to the PHY's analog receivers and are timed inside it,
@@ -100,12 +106,21 @@ TOP_PDN_ENV = \
 # their pin. Left to the placer they lay away from the macros, and the read
 # missed by 0.8 ns behind 6 to 11 buffers.
 TOP_PLACE_ENV = \
+  DONT_USE="$(TOP_DONT_USE)" \
   PLACE_DENSITY=0.70 \
+  FIRST_OVERFLOW=0.25 \
+  REGION_DENSITY=0.60 \
   CAPTURE_REACH=30 \
   SCAN_CLOCK_CHAINS="clk 4 apb_clk 1" \
   SCAN_FIRST_CHAIN=16 \
   UNTIMED_INPUTS="nand_*" \
   ASYNC_INPUTS="rst_n apb_rst_n"
+
+# Cells that no repair may use
+# Besides those that the kit's flow keeps out of mapping, the 1x buffer:
+# repair built the reset's fanout tree from it, nine deep with slews up to
+# 1.7 ns at the slow corner after the clock tree (run top-route-3).
+TOP_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1
 
 # Run one of the project's stages on the top
 top_stage = \

@@ -15,7 +15,7 @@ KLAYOUT ?= klayout
 TOP_BACK_ENV = \
   SLOW_LIBS="$(TOP_SLOW_LIBS)" \
   FAST_LIBS="$(TOP_FAST_LIBS)" \
-  DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  DONT_USE="$(TOP_DONT_USE)" \
   SCAN_ENABLE_DELAY=2.0 \
   UNTIMED_NETS="nand_*" \
   MAX_DISPLACEMENT="1000 400"
@@ -44,8 +44,8 @@ TOP_CTS_ENV = \
   PHY_MASTER=lpa_phy \
   PARTITION_MASTER=lpa_channel \
   MACRO_SKEW_LIMIT=0.6 \
-  BALANCE_CELL=sg13g2_dlygate4sd3_1 \
-  BALANCE_MAX_CELLS=6 \
+  BALANCE_CELLS="sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4" \
+  BALANCE_MAX_CELLS=8 \
   SETUP_MARGIN=0.3 \
   REPAIR_TNS=100 \
   SETUP_PASSES=10 \
@@ -53,10 +53,15 @@ TOP_CTS_ENV = \
 
 # Global routing
 # Signals route on Metal2 to TopMetal1. The adjustments keep room on the
-# crowded lower layers for pin access and detailed routing. Detailed routing
-# starts only when global routing leaves no overflow and the worst setup
-# slack at the slow corner is no worse than the gate.
-TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# crowded lower layers for pin access and detailed routing. Every signal
+# from the west crosses lane 0 on the two horizontal layers, Metal3 in the
+# corridor and Metal5 there and over the SRAMs. At 0.5 on Metal3 and 0.15 on
+# Metal5 global routing overflowed by 1,962 at the corridor's east end, 1,484
+# of it on Metal5; at 0.3 and 0.05 the same tree routed with none (run
+# top-route-4). Detailed routing starts only when global routing leaves no
+# overflow and the worst setup slack at the slow corner is no worse than the
+# gate.
+TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15
 TOP_SETUP_GATE ?= -0.1
 TOP_GRT_ENV = \
   ROUTING_LAYERS="Metal2 TopMetal1" \

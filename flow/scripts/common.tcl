@@ -435,11 +435,11 @@ proc first_stage { inst } {
   return 0
 }
 
-# Legalize with the top logic region released
-# The detailed placer does not legalize cells inside this exclusive region,
-# so the region is taken down for legalization and rebuilt from the cells
-# that lie wholly inside its box, as the place stage does.
-proc legalize { } {
+# Take down the exclusive regions, as {group region box} entries
+# Cells that repair adds do not join a region's group, so inside an
+# exclusive region the detailed placer finds no site for them. repair_timing
+# legalizes its own cells, so every repair runs with the regions taken down.
+proc release_regions { } {
   set block [ord::get_db_block]
   set saved {}
   foreach group [$block getGroups] {
@@ -452,7 +452,12 @@ proc legalize { } {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
-  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  return $saved
+}
+
+# Rebuild the regions from the cells that lie wholly inside their boxes
+proc restore_regions { saved } {
+  set block [ord::get_db_block]
   foreach entry $saved {
     lassign $entry group_name region_name left bottom right top
     set region [odb::dbRegion_create $block $region_name]
@@ -472,6 +477,25 @@ proc legalize { } {
     }
     puts "region $region_name: rebuilt with $members cells"
   }
+}
+
+# Repair antennas, the probe nets included
+# The NAND probe nets stay free of buffers, but a long probe net needs its
+# diode like any other, and repair_antennas stops on a net that is
+# dont_touch (ODB-0373).
+proc repair_all_antennas { args } {
+  set probes [get_nets $::env(UNTIMED_NETS)]
+  unset_dont_touch $probes
+  repair_antennas {*}$args
+  set_dont_touch $probes
+}
+
+# Legalize with the regions taken down
+# The detailed placer does not legalize cells inside an exclusive region.
+proc legalize { } {
+  set saved [release_regions]
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  restore_regions $saved
 }
 
 # Width of the widest drive strength of each cell family, by family name

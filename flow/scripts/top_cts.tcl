@@ -343,51 +343,50 @@ proc worst_skew { rows } {
 }
 
 # Balance the PHY against the partitions with delay cells
-# The side that arrives early at the slow corner gets one delay cell at a
-# time ahead of its clock pin, while that lowers the worst skew.
+# Each round tries one cell of each kind in BALANCE_CELLS ahead of each
+# block's clock pin, the PHY's and every partition's, and keeps the one that
+# lowers the worst skew over both corners the most. A single cell for all
+# partitions at once, or for the PHY alone, can not close a spread between
+# the partitions themselves: in top-route-3 u_channel2 trailed the PHY by
+# 0.683 ns at the fast corner while u_channel3 led it by 0.566 ns at the
+# slow corner.
+proc try_balance_cell { pin cell name } {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}net
+  estimate_parasitics -placement
+  set worst [worst_skew [measure_skew]]
+  set inst [get_cells -quiet ${name}*]
+  if { [llength $inst] != 1 } {
+    error "cts: balance cell $name not found"
+  }
+  remove_buffers $inst
+  estimate_parasitics -placement
+  return $worst
+}
 set balance_cells 0
 set rows [measure_skew]
 while { [worst_skew $rows] > $::env(MACRO_SKEW_LIMIT) / 2.0 && $balance_cells < $::env(BALANCE_MAX_CELLS) } {
-  set leads {}
-  foreach row $rows {
-    if { [lindex $row 0] eq "slow" } {
-      lappend leads [lindex $row 5]
-    }
-  }
-  set mean_lead [expr {[tcl::mathop::+ {*}$leads] / double([llength $leads])}]
-  if { $mean_lead > 0 } {
-    set pins [list [dict get $clock_pins [$phy getName]]]
-  } else {
-    set pins {}
-    foreach inst $partitions {
-      lappend pins [dict get $clock_pins [$inst getName]]
-    }
-  }
   set before [worst_skew $rows]
-  set added {}
-  foreach pin $pins {
-    set name "clock_balance_${balance_cells}_"
-    insert_buffer -buffer_cell $::env(BALANCE_CELL) -load_pins [get_pins $pin] \
-      -buffer_name $name -net_name ${name}net
-    lappend added $name
-    incr balance_cells
-  }
-  estimate_parasitics -placement
-  set rows [measure_skew]
-  puts [format "cts: %d balance cells, worst macro skew %.3f ns (was %.3f)" $balance_cells [worst_skew $rows] $before]
-  if { [worst_skew $rows] >= $before } {
-    foreach name $added {
-      set cell [get_cells -quiet ${name}*]
-      if { [llength $cell] != 1 } {
-        error "cts: balance cell $name not found"
+  set best {}
+  foreach inst [concat [list $phy] $partitions] {
+    set pin [dict get $clock_pins [$inst getName]]
+    foreach cell $::env(BALANCE_CELLS) {
+      set worst [try_balance_cell $pin $cell clock_balance_trial_]
+      if { $best eq {} || $worst < [lindex $best 0] } {
+        set best [list $worst $pin $cell [$inst getName]]
       }
-      remove_buffers $cell
     }
-    estimate_parasitics -placement
-    set rows [measure_skew]
-    puts "cts: the last delay cells made it worse and were taken out"
+  }
+  if { [lindex $best 0] >= $before } {
+    puts [format "cts: no delay cell lowers the worst macro skew of %.3f ns" $before]
     break
   }
+  lassign $best worst pin cell target
+  set name "clock_balance_${balance_cells}_"
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}net
+  incr balance_cells
+  estimate_parasitics -placement
+  set rows [measure_skew]
+  puts [format "cts: %s ahead of %s, worst macro skew %.3f ns (was %.3f)" $cell $target [worst_skew $rows] $before]
 }
 legalize
 
@@ -396,10 +395,12 @@ legalize
 # hold buffers at the slow corner, which the fast corner alone would not
 # show.
 estimate_parasitics -placement
+set regions [release_regions]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_passes $::env(SETUP_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 legalize
+restore_regions $regions
 check_placement -verbose
 check_macros
 global_connect

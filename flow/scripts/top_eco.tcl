@@ -73,6 +73,7 @@ global_route -start_incremental
 # Setup repair neither adds nor removes buffers here. Both moves build
 # buffer trees from the global routes, which stop repair (RSZ-0074) or crash
 # it on nets whose route misses a pin once detailed routing has moved pins.
+set regions [release_regions]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_passes $::env(SETUP_PASSES) -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
@@ -94,6 +95,7 @@ foreach inst [$block getInsts] {
   lappend kept $inst
 }
 legalize
+restore_regions $regions
 foreach inst $kept {
   $inst setPlacementStatus [lindex [dict get $statuses [$inst getName]] 1]
 }
@@ -127,7 +129,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   puts "eco: antenna repair, round $round"
-  repair_antennas $::env(ANTENNA_DIODE)
+  repair_all_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $stage_dir/5_3_antennas.rpt]

@@ -6,7 +6,7 @@ read_sdc_strict $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set um [expr {double($dbu)}]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $::env(DONT_USE)
 
 # Keep the probe nets bare
 # The NAND probes are analog inputs that run straight to the PHY, so no
@@ -168,96 +168,30 @@ dict for {clock count} $clock_chains {
 
 # Isolate the ports, then place
 buffer_ports
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -overflow $::env(FIRST_OVERFLOW)
 
-# Find the flops that an SRAM output drives directly
-set flops [dict create]
-foreach cell [all_registers -edge_triggered -cells] {
-  dict set flops [sta::sta_to_db_inst $cell] 1
-}
-set captures {}
+# Place the top logic region again on its own
+# The cells outside the region, a few thousand at 3% of a core that the
+# partitions fill, make the placer diverge. Either it falls back to a
+# snapshot in which the region is still at about 30% overflow and clumped,
+# or it goes on with a quarter more wire. Those cells are held while the
+# region's cells are placed once more.
+set held {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || ![get_property [get_lib_cells */[$master getName]] is_memory] } {
+  if { [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || ![$iterm isOutputSignal] } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if { !$found } {
-      error "place: no shape for pin [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach load [$net getITerms] {
-      if { [$load isInputSignal] && [dict exists $flops [$load getInst]] } {
-        lappend captures [list $pin_x $pin_y [$load getInst]]
-      }
-    }
-  }
-}
-if { [llength $captures] == 0 } {
-  error "place: no flop is driven by an SRAM output"
-}
-
-# Rows within reach of an SRAM pin, each with its taken stretches
-set reach [expr {round($::env(CAPTURE_REACH) * $dbu)}]
-set rows {}
-set ::occupied [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set site [$row getSite]
-  foreach capture $captures {
-    lassign $capture pin_x pin_y
-    if { abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) <= $reach
-         && [$box xMin] - $reach <= $pin_x && $pin_x <= [$box xMax] + $reach } {
-      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$site getWidth] [$site getHeight]]
-      dict set ::occupied [list [$box yMin] [$box xMin]] {}
-      break
-    }
-  }
-}
-
-# Fix each capture flop at the free site nearest its pin
-# Each is given the width of its widest drive strength, so that repair can
-# size it up in place. Fixed, it can not be pulled away by its fanout.
-set widest {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set family [regsub {_[0-9]+$} [$master getName] {}]
-    if { ![dict exists $widest $family] || [dict get $widest $family] < [$master getWidth] } {
-      dict set widest $family [$master getWidth]
-    }
-  }
-}
-set farthest 0
-foreach capture [lsort -integer -index 0 $captures] {
-  lassign $capture pin_x pin_y inst
-  if { [$inst getPlacementStatus] eq "FIRM" } {
-    continue
-  }
-  set width [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]]
-  set best {}
-  foreach row $rows {
-    set candidate [nearest_gap $row $width $pin_x $pin_y]
-    if { $candidate ne {} && ($best eq {} || [lindex $candidate 0] < [lindex $best 0]) } {
-      set best [concat $candidate [list $row]]
-    }
-  }
-  if { $best eq {} || [lindex $best 0] > 2 * $reach } {
-    error "place: no free site within reach of the SRAM pin for [$inst getName]"
-  }
-  lassign $best distance x row
-  set key [lrange $row 0 1]
-  dict set ::occupied $key [lsort -integer -index 0 [concat [dict get $::occupied $key] [list [list $x [expr {$x + $width}]]]]]
-  $inst setOrient [lindex $row 3]
-  $inst setLocation $x [lindex $row 0]
   $inst setPlacementStatus FIRM
-  set farthest [expr {max($farthest, $distance)}]
+  lappend held $inst
 }
-puts [format "place: %d capture flops fixed beside their SRAM pins, at most %.1f um away" \
-  [llength [lsort -unique -index 2 $captures]] [expr {$farthest / $um}]]
+puts "place: [llength $held] cells outside the top logic region held for its second placement"
+global_placement -skip_initial_place -density $::env(REGION_DENSITY)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Fix the flops that an SRAM output drives beside their pins
+fix_capture_flops $::env(CAPTURE_REACH)
 
 # Gather the top logic region from the cells that lie in its box
 # Cells whose bounding box lies wholly inside join the group, so that the

@@ -108,6 +108,7 @@ if { $step eq "global" } {
   report_corners "global route" $report
 
   # Repair slew and capacitance on the routed lengths
+  set regions [release_regions]
   repair_design
   global_route -start_incremental
   legalize
@@ -121,9 +122,10 @@ if { $step eq "global" } {
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
+  restore_regions $regions
 
   # Protect the long nets with diodes
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS)
+  repair_all_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS)
   check_antennas -report_file $stage_dir/5_1_antennas.rpt
   check_placement -verbose
   check_macros
@@ -173,7 +175,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   puts "route: antenna repair, round $round"
-  repair_antennas $::env(ANTENNA_DIODE)
+  repair_all_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $stage_dir/5_2_antennas.rpt]
