@@ -40,6 +40,20 @@ if { $markers > 0 || $antennas > 0 } {
 # Write the layout before extraction, which drops the router's patches
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
+
+# Drop the scan chains from the DEF
+# The tool's scan records keep the order in which it built the chains, not
+# the order by location that the stitch stage gave them. The netlist holds
+# the chains as stitched.
+set stream [open $stage_dir/6_final.def]
+set text [read $stream]
+close $stream
+if { ![regsub {\nSCANCHAINS [0-9]+ ;.*?\nEND SCANCHAINS\n} $text "\n" text] } {
+  error "final: no SCANCHAINS section in 6_final.def"
+}
+set stream [open $stage_dir/6_final.def w]
+puts -nonewline $stream $text
+close $stream
 write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/6_final.v
 set stream [open $stage_dir/6_final.v]
 set netlist [read $stream]

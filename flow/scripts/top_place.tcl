@@ -146,6 +146,12 @@ foreach chain [lsort -integer $chains] {
       odb::dbBTerm_destroy [$block findBTerm $name]
     }
   }
+  foreach record [[$block getDft] getScanChains] {
+    if { [$record getName] eq "chain_$chain" } {
+      $record setScanIn [$block findBTerm "scan_in\[$index\]"]
+      $record setScanOut [$block findBTerm "scan_out\[$index\]"]
+    }
+  }
   foreach {net old_name} [list $in_net "scan_in\[$index\]" $out_net "scan_out\[$index\]"] {
     set old_port [$block findBTerm $old_name]
     set old_net [$old_port getNet]
