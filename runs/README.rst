@@ -176,3 +176,36 @@ before the clock tree and routing, and read "not run".
      - not run
      - region 495,984 after placement (58.5% placed)
      - top-route-3.rst
+   * - channel-route-2
+     - partition
+     - a16f91c, stages of b5004e8
+     - global route (setup gate)
+     - -0.504 on global routes
+     - -0.60
+     - -0.066 slow, -0.118 fast on global routes
+     - 0
+     - not run
+     - as channel-route-1
+     - channel-route-2.rst
+   * - top-route-4
+     - top
+     - 6cc4947 (393dbe2), place and tree of e0e20f9
+     - global route (overflow, then legalization)
+     - +0.326 placed; -2.515 after a tree on an unstopped first pass
+     - -8.04 after that tree
+     - +0.069 slow, +0.051 fast after the tree
+     - 1,962, then 0 with the layers of e0e20f9
+     - not run
+     - region 523,024 after placement (61.7% placed)
+     - top-route-4.rst
+   * - channel-route-3
+     - partition
+     - ad770e8, stages of b5004e8
+     - GDS
+     - +0.057 after the ECO, +0.226 in the final report (extracted)
+     - 0
+     - +0.184 slow, +0.022 fast
+     - 0
+     - 0 router markers, 0 antennas
+     - 28,814 cells without fill
+     - channel-route-3.rst

@@ -84,4 +84,42 @@ cells, and cells that it adds inside the exclusive top logic region join no
 group, so no site within reach is legal for them. Every repair now runs with
 the region taken down and rebuilt afterwards.
 
-Not run on this placement: detailed routing and the later stages.
+Rehearsal to the final stage
+----------------------------
+
+The same build was then taken from the stopped first pass (commit e0e20f9's
+place and tree stages, the partition's views still from channel-route-1) to
+the final stage, to try the later stages before the partition's new views
+were ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup WNS / TNS (ns)
+     - Hold slow / fast (ns)
+     - Other
+   * - clock tree, placement parasitics
+     - +0.225 / 0
+     - +0.058 / +0.020
+     - PHY-to-partition skew 0.411 ns, 1 balance cell
+   * - global route, repaired
+     - +0.086 / 0
+     - +0.142 / -0.039
+     - no overflow
+   * - detailed route, extracted
+     - -0.356 / -2.07
+     - -0.060 / -0.033
+     - 0 violations after 2 antenna rounds
+   * - ECO, extracted
+     - +0.001 / 0
+     - +0.073 / +0.047
+     - 101 nets rerouted
+
+Antenna repair stopped once on a NAND probe net, which the flow keeps
+dont_touch (ODB-0373), and once in legalizing its diodes inside the region;
+both were fixed before the ECO. The final stage then stopped in
+``write_def`` on the DFT tool's scan records, which still named the scan
+ports that the place stage had destroyed (commit 33e57ca). That run's
+databases were not kept; the top was built again on the partition of
+channel-route-3 (top-route-5).
