@@ -128,13 +128,14 @@ top_stage = \
   env $(TOP_ENV) $(2) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
     flow/scripts/$(1).tcl 2>&1 | tee $(TOP_DIR)/logs/$(1).log
 
-.PHONY: top-synth top-floorplan top-place top-views-channel top-picture
+.PHONY: top-synth top-floorplan top-place top-views-channel top-picture top-picture-final
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-views-channel: $(CHANNEL_DIR)/views/lpa_channel_slow.lib $(CHANNEL_DIR)/views/lpa_channel_fast.lib
 top-picture: $(TOP_DIR)/3_place.png
+top-picture-final: $(TOP_DIR)/6_final.png
 
 # Synthesis through ORFS, with the partitions and the PHY as black boxes
 TOP_ORFS_ARGS = \
@@ -225,8 +226,8 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	$(call top_stage,top_place,$(TOP_PLACE_ENV))
 
 # The picture needs the GUI, drawn off screen
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/scripts/top_picture.tcl
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/scripts/top_picture.tcl
 	rm -f $@
-	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) \
-	  flow/scripts/top_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/top_picture.log
+	env $(TOP_ENV) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) \
+	  flow/scripts/top_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/top_picture_$*.log
 	test -s $@

@@ -37,6 +37,11 @@ if { $markers > 0 || $antennas > 0 } {
   error "final: the filled layout is not clean; see 6_final_drc.rpt, 6_final_antennas.rpt and 6_final-failed.odb"
 }
 
+# Take the top logic region down for good
+# It only guided placement, and the stream's DEF reader has no layer for a
+# region.
+release_regions
+
 # Write the layout before extraction, which drops the router's patches
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def

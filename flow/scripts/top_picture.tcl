@@ -1,9 +1,9 @@
-# Top placement picture
+# Top layout picture
 
 # Exit on any error, since the GUI would otherwise wait for input
 if { [catch {
   source [file dirname [info script]]/common.tcl
-  load_stage $::env(STAGE_DIR)/3_place.odb
+  load_stage $::env(STAGE_DIR)/$::env(PICTURE_STAGE).odb
 
   # Cells, macros, pins and the top logic region, without the power grid
   set block [ord::get_db_block]
@@ -19,7 +19,7 @@ if { [catch {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width 2000 -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
-    $::env(STAGE_DIR)/3_place.png
+    $::env(STAGE_DIR)/$::env(PICTURE_STAGE).png
 } message] } {
   puts "picture: $message"
   exit 1
