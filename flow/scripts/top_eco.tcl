@@ -95,7 +95,6 @@ foreach inst [$block getInsts] {
   lappend kept $inst
 }
 legalize
-restore_regions $regions
 foreach inst $kept {
   $inst setPlacementStatus [lindex [dict get $statuses [$inst getName]] 1]
 }
@@ -136,11 +135,13 @@ set antennas [check_antennas -report_file $stage_dir/5_3_antennas.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations, $antennas antenna violations"
 if { $violations > 0 || $antennas > 0 } {
+  restore_regions $regions
   write_db $stage_dir/5_3_eco-failed.odb
   error "eco: routing is not clean; see 5_3_eco_drc.rpt, 5_3_antennas.rpt and 5_3_eco-failed.odb"
 }
 
 # Write the database before extraction, which drops the router's patches
+restore_regions $regions
 write_db $stage_dir/5_3_eco.odb
 
 # Report the repaired timing

@@ -22,6 +22,10 @@ set_dont_use $::env(DONT_USE)
 set_dont_touch [get_nets $::env(UNTIMED_NETS)]
 set block [ord::get_db_block]
 
+# Take the top logic region down until the database is written
+# Repair and antenna repair legalize the cells that they add.
+set regions [release_regions]
+
 # Free the scan enable, as at the clock tree
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
@@ -108,7 +112,6 @@ if { $step eq "global" } {
   report_corners "global route" $report
 
   # Repair slew and capacitance on the routed lengths
-  set regions [release_regions]
   repair_design
   global_route -start_incremental
   legalize
@@ -122,7 +125,6 @@ if { $step eq "global" } {
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
-  restore_regions $regions
 
   # Protect the long nets with diodes
   repair_all_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS)
@@ -157,6 +159,7 @@ if { $step eq "global" } {
   }
   puts [format "route: worst setup slack %.3f ns, within the gate of %.3f ns" $worst $::env(SETUP_GATE)]
 
+  restore_regions $regions
   write_db $stage_dir/5_1_grt.odb
   write_sdc -no_timestamp $stage_dir/5_1_grt.sdc
   exit
@@ -198,6 +201,7 @@ if { $unrouted > 0 || $violations > 0 || $antennas > 0 } {
   error "route: detailed routing is not clean; see 5_2_route_drc.rpt, 5_2_antennas.rpt and 5_2_route-failed.odb"
 }
 
+restore_regions $regions
 write_db $stage_dir/5_2_route.odb
 
 # Report the routed timing at both corners
