@@ -33,6 +33,52 @@ lib = { slow = "build/lpa_channel/views_final/lpa_channel_slow.lib", typical = "
 committed = "views/lpa_phy.lef"
 built = "build/views/lpa_phy.lef"
 
+# every APB register is 32 bits wide, so the byte address's two low bits
+# select nothing (interface document, section Top registers)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address of 32-bit registers, whose two low bits select no register"
+
+# the APB access and the resets (specification, sections Clocks and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.access_request", "u_regs.access_acknowledge", "u_regs.core_busy"]
+reason = "levels of the four-phase APB handshake, each through a two-stage synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_q", "u_core_reset_sync.second_q"]
+reason = "rst_n is released through the clk domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_slave.u_reset_pin_sync.first_q"]
+reason = "the APB side samples the rst_n pin through a two-stage synchroniser, first on the falling edge of apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.first_q", "u_apb_reset_sync.second_q"]
+reason = "apb_rst_n is released through the apb_clk domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_ready"]
+reason = "the ready flag, cleared by the clk domain's reset, reaches the APB side through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.access_write", "u_apb_slave.access_wdata", "u_apb_slave.access_address"]
+reason = "held stable by the APB side while its request is high, and sampled by the clk side only after the synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_regs.access_error"]
+reason = "held by the clk side while its acknowledge is high, and sampled by the APB side only after the synchronised acknowledge has risen"
+
 # probe inputs pass straight to the PHY's analog front end
 [[timing.analog_port]]
 name = ["nand_*"]
