@@ -40,7 +40,6 @@ TOP_CTS_ENV = \
   CTS_CLUSTER_SIZE=8 \
   CTS_CLUSTER_DIAMETER=100 \
   CTS_BUF_DISTANCE=200 \
-  BLOCK_CLOCK_BUFFER=sg13g2_buf_16 \
   PHY_MASTER=lpa_phy \
   PARTITION_MASTER=lpa_channel \
   MACRO_SKEW_LIMIT=0.6 \
@@ -181,17 +180,20 @@ $(TOP_DIR)/objects/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TOP_GDS_LEFS)
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # Stream the GDS, failing on a cell without layout or a LEF that KLayout missed
-# Only the blocks named in TOP_GDS_EMPTY may stay without layout.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/objects/klayout.lyt
-	rm -f $@
+# Only the blocks named in TOP_GDS_EMPTY may stay without layout. The
+# partition's own GDS then fills its cell; the PHY stays a black box.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/objects/klayout.lyt $(CHANNEL_DIR)/6_final.gds
+	rm -f $@ $(TOP_DIR)/6_final_unmerged.gds
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=lpa_top \
 	  -rd in_def=$(TOP_DIR)/6_final.def \
 	  -rd in_files="$(TOP_GDS_FILES)" \
 	  -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(TOP_DIR)/objects/klayout.lyt \
-	  -rd out_file=$@ \
+	  -rd out_file=$(TOP_DIR)/6_final_unmerged.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/top_gds.log
 	! grep -E '^Warning|\[ERROR\]' $(TOP_DIR)/logs/top_gds.log
+	$(KLAYOUT) -b -rd top_gds=$(TOP_DIR)/6_final_unmerged.gds -rd block_gds=$(CHANNEL_DIR)/6_final.gds \
+	  -rd design=lpa_top -rd out_gds=$@ -r flow/scripts/top_merge_gds.py 2>&1 | tee -a $(TOP_DIR)/logs/top_gds.log
 	test -s $@
 	@echo "gds: $@ streamed"
 
