@@ -85,16 +85,56 @@ if { $estimate } {
     read_spef -path $copy $channel_spef
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
     fail "no count of unannotated drivers in report_parasitic_annotation"
   }
-  if { $unannotated > 0 } {
-    puts $annotation
-    fail "$unannotated drivers have no parasitics"
+  if { $partial > 0 } {
+    fail "$partial drivers have partial parasitics"
   }
-  puts "flat: every driver has parasitics"
+
+  # Count the unannotated drivers that drive something
+  # Clock tree load cells, unused SRAM outputs and unread inputs drive no
+  # pin, so they have no wire to annotate.
+  set listed 0
+  set loaded {}
+  set section {}
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found \d+ unannotated drivers} $line] } {
+      set section unannotated
+      continue
+    }
+    if { [regexp {^Found \d+ partially unannotated drivers} $line] } {
+      set section partial
+      continue
+    }
+    if { $section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if { $pin ne "" } {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif { [get_ports -quiet $name] ne "" } {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name is neither a pin nor a port"
+    }
+    if { $net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+                        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0) } {
+      lappend loaded $name
+    }
+  }
+  if { $listed != $unannotated } {
+    fail "report_parasitic_annotation counts $unannotated unannotated drivers but lists $listed"
+  }
+  if { [llength $loaded] > 0 } {
+    puts "flat: unannotated drivers with loads, first ones: [lrange $loaded 0 9]"
+    fail "[llength $loaded] drivers with loads have no parasitics"
+  }
+  puts "flat: every driver with a load has parasitics ($unannotated without a load have none)"
 }
 
 # Read the constraints of the mode
