@@ -110,11 +110,17 @@ TOP_PLACE_ENV = \
   PLACE_DENSITY=0.70 \
   FIRST_OVERFLOW=0.25 \
   REGION_DENSITY=0.60 \
+  CAP_MARGIN=$(TOP_CAP_MARGIN) \
   CAPTURE_REACH=30 \
   SCAN_CLOCK_CHAINS="clk 4 apb_clk 1" \
   SCAN_FIRST_CHAIN=16 \
   UNTIMED_INPUTS="nand_*" \
   ASYNC_INPUTS="rst_n apb_rst_n"
+
+# Repair holds every net's capacitance this many percent below the kit's
+# 0.3 pF, as in the partition. Without it a 1x OAI21 drove 157 fF with a
+# 2.3 ns slew on the worst path in sign-off (run top-route-5).
+TOP_CAP_MARGIN = 50
 
 # Cells that no repair may use
 # Besides those that the kit's flow keeps out of mapping, the 1x buffer:

@@ -209,17 +209,6 @@ dict for {zone zone_sinks} $sinks {
   }
 }
 
-# Drive each block's clock pin from a buffer of its own
-# A view written before the block's own tree carries the whole clock net as
-# its pin's load (17 pF for a placed partition), which would slow the leaf
-# that also serves the top's registers beside it.
-dict for {name pins} $clock_pins {
-  set box [[[$block findInst $name] findITerm [lindex [split [lindex $pins 0] /] end]] getBBox]
-  insert_buffer -buffer_cell $::env(BLOCK_CLOCK_BUFFER) -load_pins [get_pins [lindex $pins 0]] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name ${name}_clock_driver_ -net_name ${name}_clock_
-}
-
 # Legalize the trunk, connect its supplies, then fix it
 legalize
 foreach inst $trunk_buffers {

@@ -359,6 +359,27 @@ foreach row [$block getRows] {
     split_row $row $region_left $region_right 1
   }
 }
+
+# Keep cells clear of the partitions
+# The region's rows are split out of rows that run along a partition's edge,
+# and one of them left a Metal1 rail over u_channel1's obstruction (a short
+# in sign-off, run top-route-5). Rows are trimmed to MACRO_KEEPOUT around
+# every partition once the region's rows exist.
+set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+dict for {index channel} $channels {
+  set box [$channel getBBox]
+  set keep_left [expr {[$box xMin] - $keepout}]
+  set keep_right [expr {[$box xMax] + $keepout}]
+  set keep_bottom [expr {[$box yMin] - $keepout}]
+  set keep_top [expr {[$box yMax] + $keepout}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMax] > $keep_left && [$row_box xMin] < $keep_right
+         && [$row_box yMax] > $keep_bottom && [$row_box yMin] < $keep_top } {
+      split_row $row $keep_left $keep_right 0
+    }
+  }
+}
 foreach inst $region_cells {
   $group addInst $inst
 }

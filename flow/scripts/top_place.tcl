@@ -246,7 +246,7 @@ proc count_strays { paths } {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 
 # Legalize with the region released
 # The detailed placer does not legalize this exclusive region. It gave up on

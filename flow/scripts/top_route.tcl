@@ -112,7 +112,7 @@ if { $step eq "global" } {
   report_corners "global route" $report
 
   # Repair slew and capacitance on the routed lengths
-  repair_design
+  repair_design -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
