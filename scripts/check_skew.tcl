@@ -48,6 +48,10 @@ proc reach { driver } {
       }
       set cell [get_cells -of_objects $other]
       set library_cell [get_lib_cells -of_objects $cell]
+      # Antenna diodes load a net but pass nothing on
+      if { [llength [get_pins -of_objects $cell -filter "direction==output"]] == 0 } {
+        continue
+      }
       if { [get_property $library_cell is_buffer] || [get_property $library_cell is_inverter] } {
         lappend queue {*}[get_pins -of_objects $cell -filter "direction==output"]
       } else {
