@@ -14,6 +14,15 @@ What the ports and registers do is given in the interface document (see
 Lifeline-PA interface). This document gives how the design does it, and derives
 its main sizes and margins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ad770e8, the first on which both levels were
+taken to GDS (runs channel-route-3 and top-route-5). From there on, a change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and its
+commit names that reason. Testbench, flow and constraint changes are not
+bound by the freeze.
+
 Data flow
 ---------
 

@@ -209,3 +209,36 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas
      - 28,814 cells without fill
      - channel-route-3.rst
+   * - top-route-5
+     - top
+     - ad770e8, stages of 33e57ca
+     - GDS, full sign-off
+     - -0.069 after the ECO (extracted); -0.608 in sign-off
+     - -0.10 after the ECO
+     - +0.058 slow, +0.052 fast
+     - 0
+     - 0 router markers, 0 antennas; sign-off drc passed
+     - 41,184 cells without fill
+     - top-route-5.rst
+   * - top-route-6
+     - top
+     - ad770e8, tree of 79ead4c, GDS of 6f3e616
+     - GDS, full sign-off
+     - -0.024 after the ECO (extracted); -0.522 in sign-off
+     - -0.03 after the ECO
+     - +0.196 slow, +0.035 fast
+     - 0
+     - 0 router markers, 0 antennas
+     - 40,598 cells without fill
+     - top-route-6.rst
+   * - top-route-7
+     - top
+     - ad770e8, stages of 79ead4c
+     - detailed route (running at the time of writing)
+     - +0.097 on global routes
+     - 0
+     - +0.115 slow, +0.005 fast on global routes
+     - 0
+     - not run
+     - region 554,423 after placement (65.4% placed)
+     - top-route-6.rst
