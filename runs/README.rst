@@ -234,7 +234,7 @@ before the clock tree and routing, and read "not run".
    * - top-route-7
      - top
      - ad770e8, stages of 79ead4c
-     - detailed route (running at the time of writing)
+     - detailed route (later stages not recorded)
      - +0.097 on global routes
      - 0
      - +0.115 slow, +0.005 fast on global routes

@@ -58,6 +58,43 @@ and 0 antennas.
    :width: 640
    :alt: lpa_top after routing (top-route-6)
 
+Sign-off
+--------
+
+``signoff run signoff/lpa_top.toml -j 8 --record`` on this database:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 236 s
+    PASS  lvs          11 of 11 items passed, 774 s
+    PASS  drc          3 of 3 items passed, 1867 s
+    FAIL  electrical   5 of 19 items passed, 121 s
+    FAIL  slack        38 of 39 items passed, 123 s
+            fail setup/func/slow_1p08V_125C: -0.52213 ns (at least 0), u_merge/g_queue[1].g_slot[0].from_above$_DFF_PN0_/Q to u_merge/ahead_of_next_q[13]$_DFF_PN0_/D; 18 of 11309 endpoints miss, by 4.74 ns in all
+    FAIL  routing      5 of 6 items passed, 347 s
+            fail shorts: 1 shorts: VDD to the obstruction of u_channel1 on Metal1 at 1700.953 842.830 um
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL lpa_top (not signed off): 27 passed; failed: routing, slack, electrical; open: levels; not applicable: frozen, faults, record
+
+Against top-route-5, clocks, lvs (the partition's GDS merged in), structure
+and crossings now pass; the setup miss fell from -0.608 ns on 38 endpoints
+to -0.522 ns on 18. The three failures were then listed in
+``signoff/pending``, and ``--only routing,slack,electrical`` read them OPEN.
+Flat timing and the skew check on the final netlists and SPEFs:
+
+::
+
+    skew: slow corner, worst 0.164 ns against a limit of 0.600 ns
+    skew: fast corner, worst 0.492 ns against a limit of 0.600 ns
+    flat: func slow setup worst slack -0.214 ns, TNS -0.745 ns
+    flat: func slow hold worst slack -0.408 ns, TNS -39.123 ns
+    flat: func fast hold worst slack -0.273 ns, TNS -30.076 ns
+
+The flat hold misses are at the ``rec_data`` outputs, whose budgets count
+from the mean clock arrival of every register, the partitions' included,
+once the design is flat. A query in the same flat session at the fast
+corner gives +0.848 ns of hold from the PHY to ``u_channel1/beat_data_q[16]``.
+
 top-route-7
 -----------
 
@@ -76,6 +113,8 @@ top-route-6 was being signed off:
     repaired     fast setup WNS   3.200 TNS      0.00   hold WNS   0.005 TNS      0.00
 
 Global routing had no overflow (5.51 m of wire). The capacitance margin
-found 709 violations at placement and added 8,926 buffers (3,003 more cells
-than top-route-5's placement). Its later stages and sign-off are not part
-of this record.
+found 709 violations at placement and added 8,926 buffers (37,313 own cells
+against 34,395 in top-route-5's placement). Detailed routing then ended with
+0 violations after two antenna rounds, at -0.046 ns of setup (TNS -0.06) and
++0.093/-0.027 ns of hold on the flow's extraction. Its ECO, final stage and
+sign-off are not part of this record.
