@@ -149,14 +149,14 @@ $(CHANNEL_DIR)/5_2_route.odb: $(CHANNEL_DIR)/route.stamp
 
 $(CHANNEL_DIR)/eco.stamp: $(CHANNEL_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_ECO_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_eco.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_eco.tcl
 
 $(CHANNEL_DIR)/5_3_eco.odb: $(CHANNEL_DIR)/eco.stamp
 	$(call channel_back_stage,channel_eco,channel_eco,$(CHANNEL_ECO_ENV))
 
 $(CHANNEL_DIR)/final.stamp: $(CHANNEL_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_FINAL_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_final.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_final.tcl
 
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.sdc
 $(CHANNEL_DIR)/6_final.odb: $(CHANNEL_DIR)/final.stamp
@@ -200,7 +200,7 @@ channel_view = \
     | tee $(CHANNEL_DIR)/logs/channel_views_final_$(1).log
 
 $(CHANNEL_DIR)/views_final.stamp: $(CHANNEL_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV)' $< $(CHANNEL_SDC) flow/scripts/channel_views.tcl
+	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/channel_views.tcl
 
 $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel.lef $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel_slow.lib &: $(CHANNEL_DIR)/views_final.stamp
 	$(call channel_view,slow,$(CHANNEL_SLOW_LIBS))

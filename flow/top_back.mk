@@ -160,14 +160,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_ECO_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_eco.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_eco.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 	$(call top_back_stage,top_eco,top_eco,$(TOP_ECO_ENV))
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_FINAL_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_final.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_final.tcl
 
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.sdc
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp

@@ -20,6 +20,7 @@ proc require_file { path what } {
 }
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow scripts parasitics.tcl]
 set mode [require FLAT_MODE]
 set corner [require FLAT_CORNER]
 set report_dir [require FLAT_REPORT_DIR]
@@ -78,6 +79,14 @@ if { $estimate } {
 } else {
   set top_spef [require_file [require FLAT_TOP_SPEF] "top SPEF"]
   set channel_spef [require_file [require FLAT_CHANNEL_SPEF] "partition SPEF"]
+  # Each level's extraction is nominal and is read with sign-off's
+  # capacitance factor for the corner; a SPEF that is already scaled fails.
+  if { [catch {
+    set top_spef [corner_spef $top_spef $corner $report_dir/parasitics/lpa_top]
+    set channel_spef [corner_spef $channel_spef $corner $report_dir/parasitics/lpa_channel]
+  } message] } {
+    fail $message
+  }
   puts "flat: reading $top_spef"
   read_spef $top_spef
   foreach copy $copies {

@@ -1,6 +1,7 @@
 # Channel partition timing ECO
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/5_3_eco_timing.rpt
 file delete $report
@@ -17,12 +18,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the wires that the routing stage extracted
 # Extracting here, before the ECO's own routing, would drop the router's
-# patches and leave wires that the router can not read back. The parasitics
+# patches and leave wires that the router can not read back. Each corner
+# reads them with sign-off's capacitance factor. The parasitics
 # come ahead of the SDC, whose port budgets count from the registers' mean
 # clock arrival.
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_2_route.spef
-}
+read_corner_spefs $stage_dir/5_2_route.spef {slow fast} $stage_dir/objects_eco
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
@@ -149,14 +149,12 @@ if { $antennas > 0 } {
 write_db $stage_dir/5_3_eco.odb
 
 # Report the repaired timing
-# The platform's rules have one process corner, so the slow and the fast
-# corner share its parasitics.
+# The platform's rules have one process corner, which each corner reads
+# with sign-off's capacitance factor.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_3_eco.spef
-}
+read_corner_spefs $stage_dir/5_3_eco.spef {slow fast} $stage_dir/objects_eco
 report_corners "eco" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report

@@ -1,5 +1,6 @@
 # Partition timing and abstract views
 
+source [file dirname [info script]]/parasitics.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set routed [info exists ::env(CHANNEL_SPEF)]
@@ -13,8 +14,9 @@ foreach lib $::env(VIEW_LIBS) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extracted wires for a routed database, estimated ones for a placed one
+# The extraction is read with sign-off's capacitance factor for the corner.
 if { $routed } {
-  read_spef $::env(CHANNEL_SPEF)
+  read_spef [corner_spef $::env(CHANNEL_SPEF) $corner [file dirname $::env(CHANNEL_SPEF)]/objects_views]
 } else {
   estimate_parasitics -placement
 }

@@ -1,6 +1,7 @@
 # Top level final stage
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/6_final_timing.rpt
 file delete $report
@@ -70,14 +71,12 @@ foreach master [list $::env(PHY_MASTER) $::env(PARTITION_MASTER)] {
 }
 
 # Extract the routed wires for both corners
-# The platform's rules have one process corner, so the slow and the fast
-# corner share its parasitics.
+# The platform's rules have one process corner. 6_final.spef holds it at
+# nominal, and each corner reads it with sign-off's capacitance factor.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/6_final.spef
-}
+read_corner_spefs $stage_dir/6_final.spef {slow fast} $stage_dir/objects_final
 
 # Read the SDC on the extracted wires
 # Its port budgets count from the registers' mean clock arrival.
