@@ -111,6 +111,7 @@ TOP_PLACE_ENV = \
   FIRST_OVERFLOW=0.25 \
   REGION_DENSITY=0.60 \
   CAP_MARGIN=$(TOP_CAP_MARGIN) \
+  SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   CAPTURE_REACH=30 \
   SCAN_CLOCK_CHAINS="clk 4 apb_clk 1" \
   SCAN_FIRST_CHAIN=16 \
@@ -121,6 +122,12 @@ TOP_PLACE_ENV = \
 # 0.3 pF, as in the partition. Without it a 1x OAI21 drove 157 fF with a
 # 2.3 ns slew on the worst path in sign-off (run top-route-5).
 TOP_CAP_MARGIN = 50
+
+# Repair holds every pin's slew this many percent below its limit. Without
+# it, the nets from the partitions' outputs to the merge's arrival registers
+# and the registers block reached 3.14 ns against 2.51 ns after routing,
+# and an egress SRAM's data input 0.93 ns against 0.60 ns (run top-route-7).
+TOP_SLEW_MARGIN = 50
 
 # Cells that no repair may use
 # Besides those that the kit's flow keeps out of mapping, the 1x buffer:
@@ -226,7 +233,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.stamp
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/2_pdn.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_PLACE_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_place.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_place.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	$(call top_stage,top_place,$(TOP_PLACE_ENV))

@@ -64,6 +64,7 @@ TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1
 TOP_SETUP_GATE ?= -0.1
 TOP_GRT_ENV = \
   CAP_MARGIN=$(TOP_CAP_MARGIN) \
+  SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   ROUTING_LAYERS="Metal2 TopMetal1" \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
   ANTENNA_DIODE=sg13g2_antennanp \
@@ -130,14 +131,14 @@ top-gds: $(TOP_DIR)/6_final.gds
 # Stages, each rerun when its input database, scripts or settings change
 $(TOP_DIR)/stitch.stamp: $(TOP_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_STITCH_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_stitch.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_stitch.tcl
 
 $(TOP_DIR)/3_stitch.odb: $(TOP_DIR)/stitch.stamp
 	$(call top_back_stage,top_stitch,top_stitch,$(TOP_STITCH_ENV))
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_stitch.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_CTS_ENV)' $< $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) \
-	  flow/scripts/common.tcl flow/scripts/top_cts.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_cts.tcl
 
 # The clock tree stage also writes 4_cts_skew.rpt, the PHY against the partitions
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
@@ -145,14 +146,14 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 
 $(TOP_DIR)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_GRT_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_route.tcl
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/grt.stamp
 	$(call top_back_stage,top_route,top_grt,ROUTE_STEP=global $(TOP_GRT_ENV))
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_DRT_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/top_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_route.tcl
 
 # Detailed routing also writes 5_2_route.spef, which the ECO reads
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp

@@ -49,3 +49,42 @@ proc read_corner_spefs { spef corners dir } {
     read_spef -corner $corner $copy
   }
 }
+
+# Give the placement and global-route estimates sign-off's corners too
+# The platform's setRC.tcl sets one wire and layer RC for every corner,
+# correlated with the nominal extraction. Each of its capacitances is set
+# again, scaled by the corner's factor, for each pair of a loaded corner and
+# the corner whose factor it takes. An empty loaded corner stands for a
+# session with a single, unnamed corner. A line of the file that sets a
+# capacitance and can not be read stops the script.
+proc scale_estimate_rc { setrc pairs } {
+  set stream [open $setrc]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set scaled 0
+  foreach line $lines {
+    set line [string trim $line]
+    if { ![regexp {^(set_layer_rc|set_wire_rc)\s} $line] || ![string match "*-capacitance*" $line] } {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set at [lsearch -exact $words -capacitance]
+    set value [lindex $words [expr {$at + 1}]]
+    if { ![string is double -strict $value] } {
+      error "parasitics: can not read the capacitance in '$line'"
+    }
+    foreach {loaded corner} $pairs {
+      set command [lreplace $words [expr {$at + 1}] [expr {$at + 1}] \
+        [expr {$value * [corner_cap_factor $corner]}]]
+      if { $loaded ne "" } {
+        lappend command -corner $loaded
+      }
+      {*}$command
+    }
+    incr scaled
+  }
+  if { $scaled == 0 } {
+    error "parasitics: no capacitance found in $setrc"
+  }
+  puts "parasitics: $scaled wire and layer capacitances of [file tail $setrc] set again per corner ([join $pairs { }])"
+}

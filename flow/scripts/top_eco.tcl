@@ -15,6 +15,7 @@ foreach corner {slow fast} {
 }
 read_db $stage_dir/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
 
 # Read the wires that the routing stage extracted
 # Extracting here, before the ECO's own routing, would drop the router's
@@ -32,6 +33,11 @@ set block [ord::get_db_block]
 # Free the scan enable, as at the clock tree
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+# Sign-off holds scan_en constant in each mode, so no setup path starts at
+# it: freed for the hold repair of the shift paths, it stays out of setup
+# repair, where its tree to every scan flop read -0.785 ns at the slow
+# corner and held the partition's ECO at its enable pins.
+set_false_path -setup -from [get_ports scan_en]
 
 # Route signals up to TopMetal1, with the global route adjustments
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer

@@ -1,7 +1,9 @@
 # Top level placement
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 load_stage $::env(STAGE_DIR)/2_pdn.odb
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {{} slow}
 read_sdc_strict $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -246,7 +248,7 @@ proc count_strays { paths } {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Legalize with the region released
 # The detailed placer does not legalize this exclusive region. It gave up on

@@ -1,6 +1,7 @@
 # Top level routing
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 set stage_dir $::env(STAGE_DIR)
 set step $::env(ROUTE_STEP)
 if { $step ni {global detailed} } {
@@ -16,6 +17,7 @@ foreach corner {slow fast} {
 }
 read_db $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
@@ -29,6 +31,11 @@ set regions [release_regions]
 # Free the scan enable, as at the clock tree
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+# Sign-off holds scan_en constant in each mode, so no setup path starts at
+# it: freed for the hold repair of the shift paths, it stays out of setup
+# repair, where its tree to every scan flop read -0.785 ns at the slow
+# corner and held the partition's ECO at its enable pins.
+set_false_path -setup -from [get_ports scan_en]
 
 # Route signals up to TopMetal1
 # TopMetal2 carries the core grid and the PHY's supply straps.
@@ -112,7 +119,7 @@ if { $step eq "global" } {
   report_corners "global route" $report
 
   # Repair slew and capacitance on the routed lengths
-  repair_design -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
@@ -206,16 +213,14 @@ write_db $stage_dir/5_2_route.odb
 
 # Report the routed timing at both corners
 # Extraction comes after the write, because it drops the router's patches.
-# The platform's rules have one process corner, so the slow and the fast
-# corner share its parasitics.
+# The platform's rules have one process corner. 5_2_route.spef holds it at
+# nominal, and each corner reads it with sign-off's capacitance factor.
 set report $stage_dir/5_2_route_timing.rpt
 file delete $report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_2_route.spef
-}
+read_corner_spefs $stage_dir/5_2_route.spef {slow fast} $stage_dir/objects_route
 report_corners "detailed route" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report

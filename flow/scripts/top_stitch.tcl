@@ -1,7 +1,9 @@
 # Top level scan stitching
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 load_stage $::env(STAGE_DIR)/3_place.odb
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {{} slow}
 read_sdc_strict $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -309,7 +311,7 @@ foreach port {scan_en test_mode} {
 
 # Repair the scan enable tree and the new links, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 legalize
 check_placement -verbose
 check_macros
