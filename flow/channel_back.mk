@@ -1,18 +1,31 @@
 # Channel partition flow after placement
 
+# Liberty of each corner
+# Sign-off times the standard cells with the platform's Liberty (revision
+# 0.1.3), which synthesis and placement read too. The kit's own copy
+# (revision 0.1.4) is slower: on channel-route-3's final layout it read the
+# worst path at -0.191 ns where the platform's read -0.031 ns, as sign-off
+# did. The stages from stitching to detailed routing still read the kit's
+# copy, a margin that a new routing run would take away; the ECO, the final
+# stage and the timing views read the platform's.
 CHANNEL_CORNER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(2).lib
-CHANNEL_SLOW_LIBS = $(call CHANNEL_CORNER_LIBS,slow_1p08V_125C,slow_1p08V_125C)
-CHANNEL_TYP_LIBS = $(call CHANNEL_CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
-CHANNEL_FAST_LIBS = $(call CHANNEL_CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+CHANNEL_ROUTE_SLOW_LIBS = $(call CHANNEL_CORNER_LIBS,slow_1p08V_125C,slow_1p08V_125C)
+CHANNEL_ROUTE_FAST_LIBS = $(call CHANNEL_CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+CHANNEL_SIGNOFF_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(2).lib
+CHANNEL_SLOW_LIBS = $(call CHANNEL_SIGNOFF_LIBS,slow_1p08V_125C,slow_1p08V_125C)
+CHANNEL_TYP_LIBS = $(call CHANNEL_SIGNOFF_LIBS,typ_1p20V_25C,typ_1p20V_25C)
+CHANNEL_FAST_LIBS = $(call CHANNEL_SIGNOFF_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
 CHANNEL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Settings of every stage after placement
 # These stages time the slow and the fast corner together.
 CHANNEL_BACK_ENV = \
-  SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
-  FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
+  SLOW_LIBS="$(CHANNEL_ROUTE_SLOW_LIBS)" \
+  FAST_LIBS="$(CHANNEL_ROUTE_FAST_LIBS)" \
   DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   SCAN_ENABLE_DELAY=2.0
 
@@ -74,6 +87,8 @@ CHANNEL_DRT_ENV = \
 
 # Timing fixes on the routed database
 CHANNEL_ECO_ENV = \
+  SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
+  FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
   ROUTING_LAYERS="Metal2 Metal5" \
   LAYER_ADJUSTMENTS="$(CHANNEL_LAYER_ADJUSTMENTS)" \
   ANTENNA_DIODE=sg13g2_antennanp \
@@ -84,6 +99,8 @@ CHANNEL_ECO_ENV = \
 
 # Fill and final checks
 CHANNEL_FINAL_ENV = \
+  SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
+  FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   RCX_RULES=$(CHANNEL_RCX_RULES)
 
@@ -200,7 +217,7 @@ channel_view = \
     | tee $(CHANNEL_DIR)/logs/channel_views_final_$(1).log
 
 $(CHANNEL_DIR)/views_final.stamp: $(CHANNEL_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/channel_views.tcl
+	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV) $(CHANNEL_SLOW_LIBS) $(CHANNEL_TYP_LIBS) $(CHANNEL_FAST_LIBS)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/channel_views.tcl
 
 $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel.lef $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel_slow.lib &: $(CHANNEL_DIR)/views_final.stamp
 	$(call channel_view,slow,$(CHANNEL_SLOW_LIBS))
