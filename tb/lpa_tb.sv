@@ -73,6 +73,19 @@ module lpa_tb;
     test_mode_pin = test_mode;
   end
 
+  // The design's assertions hold from the first reset on
+  // Before it every register may start at random, as in sign-off's gate-level
+  // runs, and an assertion reads that state: lpa_record_former's holding
+  // register check fired at the first clock edge of every top-level run on
+  // the final netlist of top-route-7. Assertions are off until the core
+  // reset has fallen and risen once.
+  initial begin
+    $assertoff;
+    @(negedge rst_n_pin);
+    @(posedge rst_n_pin);
+    $asserton;
+  end
+
   // Design ports, with the probe inputs in the order of the PHY model's copy
   logic [127:0] probes = '0;
   logic [20:0] scan_out;
