@@ -59,7 +59,8 @@ TOP_CTS_ENV = \
 # of it on Metal5; at 0.3 and 0.05 the same tree routed with none (run
 # top-route-4). Detailed routing starts only when global routing leaves no
 # overflow and the worst setup slack at the slow corner is no worse than the
-# gate.
+# gate. Setup repair keeps a margin of 0.2 ns: top-route-7 lost 0.143 ns of
+# setup from global to detailed routing.
 TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15
 TOP_SETUP_GATE ?= -0.1
 TOP_GRT_ENV = \
@@ -69,7 +70,7 @@ TOP_GRT_ENV = \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
   ANTENNA_DIODE=sg13g2_antennanp \
   ANTENNA_ITERATIONS=5 \
-  SETUP_MARGIN=0.1 \
+  SETUP_MARGIN=0.2 \
   REPAIR_TNS=100 \
   SETUP_PASSES=10 \
   HOLD_MARGIN=0.05 \
