@@ -234,11 +234,11 @@ before the clock tree and routing, and read "not run".
    * - top-route-7
      - top
      - ad770e8, stages of 79ead4c
-     - detailed route (later stages not recorded)
-     - +0.097 on global routes
+     - GDS, full sign-off
+     - +0.003 after the ECO (extracted at nominal); -0.483 in sign-off
+     - 0 after the ECO
+     - +0.208 slow, +0.040 fast
      - 0
-     - +0.115 slow, +0.005 fast on global routes
-     - 0
-     - not run
-     - region 554,423 after placement (65.4% placed)
-     - top-route-6.rst
+     - 0 router markers, 0 antennas; sign-off drc and lvs passed
+     - 43,587 cells without fill
+     - top-route-7.rst
