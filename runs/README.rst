@@ -209,6 +209,17 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas
      - 28,814 cells without fill
      - channel-route-3.rst
+   * - channel-route-4
+     - partition
+     - ad770e8, channel-route-3 to detailed routing, ECO and later stages of a7d5d10
+     - GDS, full sign-off
+     - +0.025 after the ECO (extracted as sign-off reads it); +0.025 in sign-off
+     - 0
+     - +0.195 slow, +0.051 fast
+     - 0
+     - 0 router markers, 0 antennas; SIGNOFF PASS
+     - 28,773 cells without fill
+     - channel-route-4.rst
    * - top-route-5
      - top
      - ad770e8, stages of 33e57ca
