@@ -84,26 +84,79 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
   -max_passes $::env(SETUP_PASSES) -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
-# Legalize the new and resized cells around the others
-# Locked, the unchanged cells stay where their wires are. Only the cells that
-# repair added or resized can move, port registers among them.
+# Legalize the new and resized cells among their neighbours
+# Unchanged cells stay locked where their wires are, except those within
+# ECO_NEIGHBOUR_UM of a new or resized cell, which may shift aside, and no
+# cell may move further than ECO_MAX_DISPLACEMENT (um, x and y). With every
+# unchanged cell locked in the region at 68% of its area, top-route-8's ECO
+# moved two resized gates of the worst path 58 and 68 um away, and setup
+# fell from -0.019 ns at repair to -0.650 ns once they were routed. Should
+# the tight legalization fail, the wide one of the other stages stands in,
+# and the log says so.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set changed {}
+set origins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set origins $name [$inst getLocation]
+  if { ![dict exists $statuses $name] || [lindex [dict get $statuses $name] 0] ne [[$inst getMaster] getName] } {
+    set box [$inst getBBox]
+    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
 set kept {}
+set freed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $statuses $name] } {
     continue
   }
-  if { [lindex [dict get $statuses $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-  } else {
-    $inst setPlacementStatus PLACED
-  }
   lappend kept $inst
+  lassign [dict get $statuses $name] master status
+  if { $master ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  if { $status ne "PLACED" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x1 y1 x2 y2
+    if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+      $inst setPlacementStatus PLACED
+      incr freed
+      break
+    }
+  }
 }
-legalize
+puts "eco: [llength $changed] new or resized cells, $freed unchanged neighbours free to shift"
+if { [catch { detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT) } message] } {
+  puts "eco: WARNING: legalization within $::env(ECO_MAX_DISPLACEMENT) um failed ($message); legalizing as the other stages do"
+  legalize
+}
 foreach inst $kept {
   $inst setPlacementStatus [lindex [dict get $statuses [$inst getName]] 1]
 }
+set farthest 0.0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $origins $name] } {
+    continue
+  }
+  lassign [dict get $origins $name] x0 y0
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if { $distance > 0 } {
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+puts [format "eco: %d cells moved in legalization, the farthest by %.2f um" $moved $farthest]
 check_placement -verbose
 
 # Clear the wires of every net that the repair changed
