@@ -86,7 +86,7 @@ TOP_DRT_ENV = \
 # Timing fixes on the routed database
 TOP_ECO_ENV = \
   ECO_NEIGHBOUR_UM=10 \
-  ECO_MAX_DISPLACEMENT="20 10" \
+  ECO_MAX_MOVE_UM=20 \
   ROUTING_LAYERS="Metal2 TopMetal1" \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
   ANTENNA_DIODE=sg13g2_antennanp \

@@ -86,60 +86,87 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Legalize the new and resized cells among their neighbours
 # Unchanged cells stay locked where their wires are, except those within
-# ECO_NEIGHBOUR_UM of a new or resized cell, which may shift aside, and no
-# cell may move further than ECO_MAX_DISPLACEMENT (um, x and y). With every
-# unchanged cell locked in the region at 68% of its area, top-route-8's ECO
-# moved two resized gates of the worst path 58 and 68 um away, and setup
-# fell from -0.019 ns at repair to -0.650 ns once they were routed. Should
-# the tight legalization fail, the wide one of the other stages stands in,
-# and the log says so.
+# ECO_NEIGHBOUR_UM of a resized cell, which may shift aside. A resized cell
+# that legalization still moves further than ECO_MAX_MOVE_UM goes back to
+# its old master and place, and only those cells and their neighbours are
+# legalized again. With every unchanged cell locked in the region at 68% of
+# its area, top-route-8's ECO moved two upsized gates of the worst path 58
+# and 68 um away, and setup fell from -0.019 ns at repair to -0.650 ns once
+# they were routed. New hold buffers may move as far as the other stages
+# allow, since some stand beside the blocks' pins, away from the rows.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
-set changed {}
+set limit [expr {$::env(ECO_MAX_MOVE_UM) * $dbu}]
 set origins {}
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set origins $name [$inst getLocation]
-  if { ![dict exists $statuses $name] || [lindex [dict get $statuses $name] 0] ne [[$inst getMaster] getName] } {
-    set box [$inst getBBox]
-    lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  if { [dict exists $statuses $name] && [lindex [dict get $statuses $name] 0] ne [[$inst getMaster] getName] } {
+    lappend resized $inst
   }
 }
-set kept {}
-set freed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $statuses $name] } {
-    continue
-  }
-  lappend kept $inst
-  lassign [dict get $statuses $name] master status
-  if { $master ne [[$inst getMaster] getName] } {
+
+# Lock every old cell but the given ones and their placed neighbours
+proc lock_all_but { movers } {
+  set areas {}
+  foreach inst $movers {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $::reach}] [expr {[$box yMin] - $::reach}] \
+      [expr {[$box xMax] + $::reach}] [expr {[$box yMax] + $::reach}]]
     $inst setPlacementStatus PLACED
-    continue
   }
-  $inst setPlacementStatus LOCKED
-  if { $status ne "PLACED" } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $changed {
-    lassign $area x1 y1 x2 y2
-    if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
-      $inst setPlacementStatus PLACED
-      incr freed
-      break
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::statuses $name] || $inst in $movers } {
+      continue
+    }
+    lassign [dict get $::statuses $name] master status
+    $inst setPlacementStatus LOCKED
+    if { $status ne "PLACED" || $master ne [[$inst getMaster] getName] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+        $inst setPlacementStatus PLACED
+        incr freed
+        break
+      }
     }
   }
+  return $freed
 }
-puts "eco: [llength $changed] new or resized cells, $freed unchanged neighbours free to shift"
-if { [catch { detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT) } message] } {
-  puts "eco: WARNING: legalization within $::env(ECO_MAX_DISPLACEMENT) um failed ($message); legalizing as the other stages do"
+set freed [lock_all_but $resized]
+puts "eco: [llength $resized] resized cells, $freed unchanged neighbours free to shift"
+legalize
+
+# Put back the resized cells that moved too far, then legalize them again
+set reverted {}
+foreach inst $resized {
+  lassign [dict get $origins [$inst getName]] x0 y0
+  lassign [$inst getLocation] x y
+  if { abs($x - $x0) + abs($y - $y0) > $limit } {
+    set master [[ord::get_db] findMaster [lindex [dict get $statuses [$inst getName]] 0]]
+    if { ![$inst swapMaster $master] } {
+      error "eco: could not give [$inst getName] its old master back"
+    }
+    $inst setLocation $x0 $y0
+    lappend reverted $inst
+  }
+}
+if { [llength $reverted] > 0 } {
+  set freed [lock_all_but $reverted]
+  puts "eco: [llength $reverted] resized cells moved over $::env(ECO_MAX_MOVE_UM) um and were put back, $freed neighbours free to shift"
   legalize
 }
-foreach inst $kept {
-  $inst setPlacementStatus [lindex [dict get $statuses [$inst getName]] 1]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $statuses $name] } {
+    $inst setPlacementStatus [lindex [dict get $statuses $name] 1]
+  }
 }
 set farthest 0.0
 set moved 0
