@@ -86,7 +86,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Legalize the new and resized cells among their neighbours
 # Unchanged cells stay locked where their wires are, except those within
-# ECO_NEIGHBOUR_UM of a resized cell, which may shift aside. A resized cell
+# ECO_NEIGHBOUR_UM of a resized or new cell, which may shift aside. A resized cell
 # that legalization still moves further than ECO_MAX_MOVE_UM goes back to
 # its old master and place, and only those cells and their neighbours are
 # legalized again. With every unchanged cell locked in the region at 68% of
@@ -99,10 +99,13 @@ set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
 set limit [expr {$::env(ECO_MAX_MOVE_UM) * $dbu}]
 set origins {}
 set resized {}
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set origins $name [$inst getLocation]
-  if { [dict exists $statuses $name] && [lindex [dict get $statuses $name] 0] ne [[$inst getMaster] getName] } {
+  if { ![dict exists $statuses $name] } {
+    lappend added $inst
+  } elseif { [lindex [dict get $statuses $name] 0] ne [[$inst getMaster] getName] } {
     lappend resized $inst
   }
 }
@@ -139,8 +142,8 @@ proc lock_all_but { movers } {
   }
   return $freed
 }
-set freed [lock_all_but $resized]
-puts "eco: [llength $resized] resized cells, $freed unchanged neighbours free to shift"
+set freed [lock_all_but [concat $resized $added]]
+puts "eco: [llength $resized] resized and [llength $added] new cells, $freed unchanged neighbours free to shift"
 legalize
 
 # Put back the resized cells that moved too far, then legalize them again
