@@ -253,3 +253,14 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas; sign-off drc and lvs passed
      - 43,587 cells without fill
      - top-route-7.rst
+   * - top-route-8
+     - top
+     - ad770e8, stages of 20ebd8e, ECO and later stages of fa784e7
+     - GDS, full sign-off
+     - -0.162 after the ECO (extracted as sign-off reads it); -0.162 in sign-off
+     - -0.22 after the ECO
+     - +0.155 slow, +0.009 fast
+     - 0
+     - 0 router markers, 0 antennas; SIGNOFF OPEN (slack)
+     - 45,138 cells without fill
+     - top-route-8.rst
