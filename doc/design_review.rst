@@ -58,8 +58,9 @@ severity, the fix, and the test or run that covers it. No requirement was eased.
      - high
      - A 256-bit valid vector in registers, cleared by ``rst_n``.
      - gate-level simulation from random memory contents (sign-off ``gatesim``
-       on the partition's final netlist of run channel-route-1, 24 of 24 items
-       passed), and bench run ``test=resets``
+       on the partition's final netlist of run channel-route-4 and on the
+       top's of run top-route-9, 24 of 24 items passed each), and bench run
+       ``test=resets``
    * - R7
      - East-port credits are lost or doubled across a reset of the ``clk`` domain
        alone.
@@ -73,7 +74,9 @@ severity, the fix, and the test or run that covers it. No requirement was eased.
      - Egress lane 0 between the near port zone and the centre, lane 1 at the
        east end, and a top logic region between lane 0 and the far port zone.
      - run top-place-5, its picture (``runs/lpa_top_place.png``) and the
-       logic region's utilization (53.0% as floorplanned, 59.5% placed)
+       logic region's utilization (53.0% as floorplanned, 59.5% placed); run
+       top-route-8, whose placement top-route-9 routed, at 67.6% placed with
+       the repairs' capacitance and slew margins (``runs/lpa_top_route.png``)
    * - R9
      - Partitions and spine could not both reach 53%, and area counted before scan
        replacement hid 6 to 9 points.

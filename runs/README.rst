@@ -264,3 +264,14 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas; SIGNOFF OPEN (slack)
      - 45,138 cells without fill
      - top-route-8.rst
+   * - top-route-9
+     - top
+     - ad770e8, top-route-8 to detailed routing, ECO and later stages of 3c9bacb
+     - GDS, full sign-off
+     - +0.021 after the ECO (extracted as sign-off reads it); +0.021 in sign-off
+     - 0
+     - +0.153 slow, +0.050 fast
+     - 0
+     - 0 router markers, 0 antennas; SIGNOFF PASS
+     - 45,144 cells without fill
+     - top-route-9.rst
