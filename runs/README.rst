@@ -275,3 +275,41 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas; SIGNOFF PASS
      - 45,144 cells without fill
      - top-route-9.rst
+
+make signoff
+------------
+
+``make signoff THREADS=8`` was run from a clean checkout of commit 06b2d6e
+in a folder of its own, with an empty build folder, from 13:28. It rebuilt both levels from the RTL to GDS and views, ran
+``signoff run`` on each, and then the project's own checks. The partition
+it built is channel-route-4 again (global route +0.105 ns, ECO +0.025 ns
+with hold +0.195/+0.051 ns, as in ``build/``); its top predates the top's
+ECO changes of ba2cc6b to 3c9bacb and the 0.2 ns global-route margin of
+20ebd8e:
+
+::
+
+    repaired       slow setup WNS   0.098 TNS      0.00   hold WNS   0.183 TNS      0.00
+    detailed route slow setup WNS  -0.296 TNS     -1.34   hold WNS   0.149 TNS      0.00
+    eco        slow setup WNS  -0.510 TNS     -0.97   hold WNS   0.157 TNS      0.00
+    SIGNOFF FAIL lpa_channel (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults
+        fail pending/setup/*: nothing fails under the pending row lpa_channel:slack:setup/*: remove the row
+    SIGNOFF FAIL lpa_top (not signed off): 26 passed; failed: routing, electrical, levels, record; open: slack; not applicable: lock, frozen, faults
+        fail setup/func/slow_1p08V_125C: -0.51048 ns (at least 0), u_merge/arrive_record_q[230]$_DFF_PN0_/Q to u_merge/upper_next_q[21]$_DFFE_PN0P_/D; 5 of 11310 endpoints miss
+    check_floorplan: all targets met
+    check_tm2_spacing: pass, no TM2.bR violation
+    phy_supply: pass
+    scan: lpa_channel passes                  (4 of 4 chains)
+
+When this was written the run was still in its last own checks (the top's
+scan shift, flat timing, skew and four-state simulation).
+
+The partition's one failure is that commit's ``signoff/pending``, which
+still listed channel-route-3's setup miss; every check of its own passed.
+The top's routing and electrical failures are likewise rows of that list
+with nothing under them (the short, capacitance, slew and fanout misses of
+top-route-6 were gone); levels fails with the partition's verdict, record
+with the figures of that commit's ``runs/signoff.csv`` (top-route-7's), and
+setup misses by 0.510 ns with the ECO of that commit, which moved resized
+cells up to 68 um (top-route-8 read -0.650 ns with it). ``lock`` reads N/A
+because the folder has no specification lock beside it.
