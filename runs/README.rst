@@ -280,7 +280,7 @@ make signoff
 ------------
 
 ``make signoff THREADS=8`` was run from a clean checkout of commit 06b2d6e
-in a folder of its own, with an empty build folder, from 13:28. It rebuilt both levels from the RTL to GDS and views, ran
+in a folder of its own, with an empty build folder; it took 4 h 44 min. It rebuilt both levels from the RTL to GDS and views, ran
 ``signoff run`` on each, and then the project's own checks. The partition
 it built is channel-route-4 again (global route +0.105 ns, ECO +0.025 ns
 with hold +0.195/+0.051 ns, as in ``build/``); its top predates the top's
@@ -300,9 +300,16 @@ ECO changes of ba2cc6b to 3c9bacb and the 0.2 ns global-route margin of
     check_tm2_spacing: pass, no TM2.bR violation
     phy_supply: pass
     scan: lpa_channel passes                  (4 of 4 chains)
-
-When this was written the run was still in its last own checks (the top's
-scan shift, flat timing, skew and four-state simulation).
+    scan: 21 passed, 0 failed                 (lpa_top)
+    flat: FAIL: func slow: setup misses by 0.510 ns
+    flat: PASS func fast
+    flat: PASS shift slow
+    flat: PASS shift fast
+    skew: slow corner, worst 0.134 ns against a limit of 0.600 ns
+    skew: fast corner, worst 0.489 ns against a limit of 0.600 ns
+    fourstate: PASS
+    signoff: failed: lpa_channel lpa_top flat-timing
+    make: *** [Makefile:44: signoff] Error 1
 
 The partition's one failure is that commit's ``signoff/pending``, which
 still listed channel-route-3's setup miss; every check of its own passed.
@@ -312,4 +319,6 @@ top-route-6 were gone); levels fails with the partition's verdict, record
 with the figures of that commit's ``runs/signoff.csv`` (top-route-7's), and
 setup misses by 0.510 ns with the ECO of that commit, which moved resized
 cells up to 68 um (top-route-8 read -0.650 ns with it). ``lock`` reads N/A
-because the folder has no specification lock beside it.
+because the folder has no specification lock beside it. Flat timing fails on
+the same top setup miss. The target ran every step and failed at the end,
+as it is written to.
