@@ -9,6 +9,7 @@ include flow/checks.mk
 include flow/physical_checks.mk
 -include flow/channel_back.mk
 -include flow/top_back.mk
+-include flow/merge_bench.mk
 
 ci:
 	scripts/ci.sh

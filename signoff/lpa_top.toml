@@ -107,3 +107,14 @@ reason = "scan flops are swapped in before the power grid and stitched by locati
 synth = "build/lpa_top/1_synth.v"
 odb = "build/lpa_top/6_final.odb"
 gds = "build/lpa_top/6_final.gds"
+
+# horizons that reach the merge's pick ahead of their records (make merge-bench)
+[[fault]]
+patch = "tests/faults/merge_horizon_short.patch"
+command = "make merge-bench"
+says = "out of order"
+
+[[fault]]
+patch = "tests/faults/merge_horizon_short_two.patch"
+command = "make merge-bench"
+says = "out of order"
