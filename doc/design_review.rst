@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan added the cases S1 to S5. Each row gives the failing case, its
+review of the plan added the cases S1 to S5, and a review of the second
+floorplan the cases F1 to F4. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. No requirement was eased.
 
 .. list-table:: Faults found in the plan
@@ -113,7 +114,9 @@ severity, the fix, and the test or run that covers it. No requirement was eased.
      - high
      - The PHY timing model gives an earliest output change of 1.0 ns after the
        clock pin, and hold is closed against it.
-     - flat timing at the fast corner, not run yet (the top has no clock tree)
+     - hold from the PHY to every partition's beat registers at the fast
+       corner, in the flat timing session (+0.965 ns on top-route-9 and
+       channel-route-4; not yet run on the second floorplan)
    * - S5
      - 48-bit times reverse their order beyond 39 hours, so an old record blocks
        its channel at the merge and an old plane entry gives a false violation.
@@ -121,3 +124,59 @@ severity, the fix, and the test or run that covers it. No requirement was eased.
      - 52-bit times throughout (26 days), stated as a limit in the interface
        document.
      - bench run ``test=wrap``, case ``review5``
+
+.. list-table:: Faults found in the second floorplan
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The egress block was drawn as macros and keep-outs only. The facing pin
+       edges of a lane were 20 um apart, all keep-out, so the 128 read-data
+       registers, the SRAM input hold buffers and the east port registers had
+       no row within 200 um of the pins.
+     - high
+     - Each pair spans the spine, upper macro R0 and lower MX, facing a row
+       band of at least 40 um that holds those registers and buffers; the two
+       bands join and run to the east pins.
+     - the top's floorplan check (band 145.26 um, every flop an SRAM output
+       drives within 30 um of its pin, at most 22.5 um in top-place-6); the
+       slow-corner setup of the SRAM read paths in the top's sign-off, not
+       yet run on this floorplan
+   * - F2
+     - The stated sizes did not give 1.6:1 at 53%: a 600 um spine left the
+       top's cells at 36.7%, and widening the partition moved the ratio away
+       from 1.6.
+     - high
+     - The spine's height is derived in the floorplan stage from the top
+       logic region's measured cell area at 53%, the region filling the spine
+       between the PHY zone and the egress block.
+     - the top's floorplan check (aspect 1.563:1 within 1.52 to 1.68, region
+       52.9% as floorplanned, die 8,201,367 um2 within the 8,300,000 um2
+       goal, top-place-6); the partition's floorplan check (54.3%,
+       channel-route-5)
+   * - F3
+     - The gap limit, worded as no gap between partitions over 40 um, failed on
+       the plan's own layout, since the north and south copies face each other
+       across the spine.
+     - medium
+     - The limit is the routing channel between the west and east copies; the
+       spine is the top's own area.
+     - the top's floorplan check, west-east channel in both rows (39.92 um,
+       top-place-6; seen to fail at 69.92 um on a damaged database)
+   * - F4
+     - The measured counts (four partitions of about 21,300 cells and a top of
+       about 28,100) replace the requirements' sizes, with the sizing parameter
+       already at the bottom of its range; the merge alone is 1.7 times the
+       top's estimate.
+     - medium
+     - No change to the design. The planned sizes are corrected to the
+       measured counts, shown as an overrun with the merge's share; nothing is
+       padded or cut.
+     - the README's targets table; the table of the merge's cells in the
+       specification (``scripts/merge_cells.py``); sign-off's cell counts
+       against 23,000 and 29,600

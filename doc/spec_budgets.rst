@@ -61,24 +61,25 @@ Floorplan distances
 ^^^^^^^^^^^^^^^^^^^
 
 The routes follow from the floorplan in the specification. The PHY's east face
-lies about 620 um from the west edge, and each partition's ports lie in a zone
-650 to 900 um from its own west edge, on its spine face.
+lies about 620 um from the west edge, and the four partitions' port windows
+lie beside the channel in the middle of the spine, from 1420 to 1753 um (west
+copies) and from 1828 to 2160 um (east copies) from the west edge.
 
 .. list-table:: Longest routes across the partition boundary
    :header-rows: 1
 
    * - Route
      - Length
-   * - PHY pins to a near partition's port zone
-     - 0.1 to 0.7 mm
-   * - PHY pins to a far partition's port zone, along the spine
-     - 1.7 to 2.4 mm
-   * - Top logic region to the farther port zone
-     - up to 2.0 mm
+   * - PHY pins to a west copy's port window, along the spine
+     - 0.8 to 1.4 mm
+   * - PHY pins to an east copy's port window, along the spine
+     - 1.2 to 1.8 mm
+   * - Top logic region to the farther port window
+     - up to 1.5 mm
    * - Port pin to its register inside the partition
      - up to 0.1 mm
-   * - South edge scan pins to a partition's port zone
-     - up to 2.0 mm
+   * - South edge scan pins to a partition's port window, up the channel
+     - up to 1.5 mm
 
 Delay figures
 ^^^^^^^^^^^^^
@@ -131,10 +132,12 @@ therefore clocked 0.9 ns ahead of the beat registers, and a beat reaches the PHY
 pins 1.2 ns after the beat registers' clock edge, and 1.8 ns at the skew limit.
 With the 5% derate on the PHY's arc it is 1.9 ns.
 
-The far route of 2.4 mm adds about 1.3 ns with its derate, and the latest beat
-reaches a far partition's pins at about 3.2 ns. The budget of 5.5 ns leaves
-the top 3.6 ns for that route. The first estimate of 3.3 ns left the insertion
-out.
+The budget was set on the first floorplan, whose farthest beat route of
+2.4 mm added about 1.3 ns with its derate, so that the latest beat reached a
+far partition's pins at about 3.2 ns. The budget of 5.5 ns left the top 3.6 ns
+for that route. On the second floorplan the longest beat route is about
+1.8 mm, so the budget keeps more margin. The first estimate of 3.3 ns left the
+insertion out.
 
 The earliest change comes 1.0 ns after the PHY's clock pin, 0.95 ns once
 derated. That is 0.05 ns after the beat registers' clock edge, and 0.55 ns

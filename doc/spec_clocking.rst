@@ -20,10 +20,11 @@ Clocks
      - 40 ns
      - APB slave and its half of the request handshake
 
-The ``clk`` trunk runs from the south pin up the south channel to the centre of
-the spine, then along the spine, west to the PHY and the near partitions and east
-to the far partitions and the egress buffer. The PHY's clock pin and every
-partition's clock pin face the spine. The PHY adds 0.9 ns inside, and its beats
+The ``clk`` trunk runs from the south pin up the channel between the partitions
+to the centre of the spine, then along the spine, west to the PHY and east to
+the egress buffer, with a branch to the top logic region, where every
+partition's clock pin sits in its port window beside the channel. The PHY's
+clock pin and every partition's clock pin face the spine. The PHY adds 0.9 ns inside, and its beats
 are captured in the partitions' beat registers, so the top's tree must bring
 those registers within 0.6 ns of the PHY pin's arrival plus 0.9 ns. The partition's
 own insertion delay, from its timing view, is allowed for in the top's tree.

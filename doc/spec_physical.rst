@@ -4,11 +4,12 @@ Floorplan and power
 Partition
 ~~~~~~~~~
 
-The partition is drawn as the north copy. The south copies are mirrored about
-the x axis at the top, so that every copy's ports face the spine. Its outline is
-1750 x 819 um with a 10 um core margin. The plan's 1620 x 770 um left 61% for the
-measured cell area with scan flops, so the outline was widened and set to the
-height at which the floorplan reads 53% (see Sizes and margins below).
+The partition is drawn as the north-west copy. At the top the south copies
+are mirrored about the x axis and the east copies about the y axis, so that
+every copy's ports face the spine beside the channel between the west and
+east copies. Its outline is 1750 x 819 um (1,433,250 um2, within the 1.45 mm2
+goal) with a 10 um core margin, at the height at which the floorplan reads
+53% (see Sizes and margins below).
 
 The four SRAMs lie along the north edge as two facing pairs, each with its pins
 towards a logic row between the two macros. The upper macro of a pair is placed
@@ -16,14 +17,29 @@ R0 and the lower one MX, because the kit's two-port macros have all their pins
 on the bottom edge. The die-state pair sits at the west end, and its row is
 the taller one (225.6 um), because the update and forwarding logic of the
 die-state pipeline is placed there. The history pair sits at the east end with
-a 60 um row. Every SRAM has a 10 um keep-out in which no row is left.
+a 60 um row. Every SRAM has a 10 um keep-out in which no row is left. Between
+the pairs a gap of 321 um runs from the logic below them to the north edge.
 
-All ports lie on the south edge between 650 and 900 um from the west edge, in
-groups by interface from west to east: ``beat_*``, ``rec_*``, ``evt_*``,
-``cfg_*``, ``cap_*``, ``sts_*``, ``chan_id``, ``clk``, ``rst_n``, ``scan_*`` and
-``test_mode``. The placement stage puts each port register at the free place
-nearest its pin and fixes it there, and fails if one lies more than 100 um from
-its pin (measured along x plus y). Signals route on Metal2 to Metal5.
+No route can cross an SRAM from south to north, since its Metal4 pins leave no
+vertical track and Metal5 runs east to west. A net into a row between two
+SRAMs therefore enters from the gap beside its pair. This sets the
+arrangement. With the die-state pair over the port window, nets of the
+die-state logic below the pair detoured about 1.3 mm round it, and with both
+pairs together against the west edge the slit between them overflowed in
+global routing (run channel-route-5 gives the four layouts tried). With the
+die-state pair at the west end, the nets that cross from the window to the
+die-state row are registered stages with a whole cycle each: the decoder to
+the read address, the record to the history, and the event outputs.
+
+All ports lie on the south edge between 1400 and 1735 um from the west edge,
+the end that faces the channel, in groups by interface from west to east:
+``beat_*``, ``rec_*``, ``evt_*``, ``cfg_*``, ``cap_*``, ``sts_*``, ``chan_id``,
+``clk``, ``rst_n``, ``scan_*`` and ``test_mode``. The window can not start
+further west, because a mirrored east copy's window must end short of egress
+lane 0 at the top. The placement stage puts each port register at the free
+place nearest its pin and fixes it there, and fails if one lies more than
+100 um from its pin (measured along x plus y). Signals route on Metal2 to
+Metal5.
 
 The grid has Metal1 rails along the rows and TopMetal1 straps 4 um wide at a
 50 um pitch, which are also the partition's supply pins for the top. Over the
@@ -37,36 +53,38 @@ equal length are stitched by location after placement.
 Top
 ~~~
 
-The top is laid out around a horizontal spine at mid-height, with the four
-partitions above and below it. ``u_channel0`` is placed north-west and
-``u_channel1`` south-west, next to the PHY. ``u_channel2`` is placed north-east
-and ``u_channel3`` south-east. The south copies are mirrored about the x axis.
-Along the spine you find, from west to east, the PHY, the near port zone and
-egress lane 0, the top logic region, and then the far port zone and egress
-lane 1.
+The four partitions stand in a 2 x 2 array. ``u_channel0`` is placed
+north-west (R0), ``u_channel1`` south-west (MX), ``u_channel2`` north-east
+(MY) and ``u_channel3`` south-east (R180). A routing channel of 39.92 um
+separates the west and east copies in both rows, and the horizontal spine
+between the north and south copies is the top's own area. Along the spine you
+find, from west to east, the PHY with its keep-out, the top logic region, and
+the egress block. All four port windows lie next to the channel, within
+370 um of the die's centre line, so the merge sits in the middle of the
+region between them.
 
-The outline is derived in the floorplan stage from the measured cell area of
-the top logic region, so you never type it in. The stage sums the cell area of
-``u_merge``, ``u_apb_slave``, ``u_regs`` and ``u_sequencer`` with every flop
-counted as its scan flop, and divides it by 53% to get the region's area. The
-region spans the full spine height between lane 0 and the far port zone. When
-that space is too short, the far partitions are moved east, which widens the
-die. The spine starts at 520 um, which holds the PHY with its keep-out and an
-egress pair, and is raised one row at a time until the die is no wider than
-1.6 times its height and the row between lane 0's SRAMs is at least
-``CORRIDOR_MIN_HEIGHT`` (410 um) tall. The stage prints the aspect ratio and
-fails if it lies outside 1.45 to 1.75.
+The rule of this floorplan is that no macro stands between the PHY's east
+face and any port window, or between the port windows and the merge. In the
+first floorplan, egress lane 0 stood in the spine between the PHY and the far
+partitions and between the near partitions and the merge. Since the SRAMs
+block Metal1 to Metal4 and the partitions every layer up to TopMetal1, about
+1,500 nets crossed lane 0 in a 410 um corridor, which raised the spine to
+850 um and moved the far partitions 208 um east (3,788.64 x 2,536.38 um,
+1.49:1, run top-route-9). Here the beats of all four partitions run east from
+the PHY over standard-cell rows only, and the SRAMs sit downstream of the
+merge.
 
-The corridor sets the spine today. The partitions' abstracts block every
-routing layer up to TopMetal1, TopMetal1 runs north-south, and the SRAMs block
-Metal1 and Metal3, so the far partitions' beats, the near partitions' records
-and lane 0's pins all cross lane 0 on Metal3 and Metal5. With a corridor of
-297.6 um, 1,517 nets crossed its middle against about 1,700 tracks, and global
-routing overflowed over the near partitions. At 410 um it routes without
-overflow.
-
-With the current RTL the region needs 427,941 um2 of cells, which gives these
-sizes:
+The outline is derived in the floorplan stage, so you never type it in. The
+die's width is fixed by two partitions, the channel and the 20 um edge
+margins. The top logic region fills the spine's full height between the PHY
+zone (the PHY and its 20 um keep-out) and the egress block, so its length is
+fixed too (1518.2 um). The stage sums the cell area of ``u_merge``,
+``u_apb_slave``, ``u_regs``, ``u_sequencer`` and ``u_timebase`` with every
+flop counted as its scan flop (469,944 um2), divides it by 53% and by the
+region's length, and adds the 10 um keep-outs of the partitions along the
+spine's edges. That gives a spine of 604.80 um, above the 499.54 um that the
+egress pairs with a 40 um band need, and the aspect ratio follows. The stage
+prints the outline and fails if the ratio lies outside 1.52 to 1.68.
 
 .. list-table::
    :header-rows: 1
@@ -74,47 +92,54 @@ sizes:
    * - Item
      - Size or position (um)
    * - Die
-     - 3723.84 x 2536.38 (1.47:1)
+     - 3580.32 x 2290.68 (8,201,367 um2, 1.563:1)
    * - Edge margin
      - 20
+   * - Channel between the west and east partitions
+     - 39.92, from x = 1770.16 to 1810.08, in both rows
    * - Spine
-     - 850.50 high, from y = 842.94 to 1693.44
-   * - Lane 0 corridor
-     - 410.96 high
-   * - Far partitions
-     - moved 143.04 east, so they start at x = 1953.60
-   * - Egress lane 0
-     - x = 938.40 to 1623.89
+     - 604.80 high, from y = 842.94 to 1447.74
+   * - PHY
+     - x = 20.16 to 620.16, y = 948.78 to 1348.78, keep-out to x = 640.16
    * - Top logic region
-     - x = 1633.92 to 2583.36, 53.0% at the floorplan
+     - x = 640.32 to 2158.56, the spine's full height, 52.9% at the floorplan
+   * - Port windows
+     - x = 1420.2 to 1752.6 (west copies) and 1827.7 to 2160.0 (east copies)
+   * - Egress lane 0
+     - x = 2168.64 to 2854.13
    * - Egress lane 1
-     - x = 3017.76 to 3703.25
-
-The space between the west and east partitions is now wider than a routing
-channel, so it is given rows for the top's own cells, with a 10 um keep-out
-from each partition. The edge margins stay routing space.
+     - x = 2874.24 to 3559.73
+   * - Egress row band
+     - 145.26 high, from y = 1072.71 to 1217.97
 
 The PHY is placed R0 at the west end of the spine, centred on it, with its
-signal pins facing east towards the near partitions' beat pins. No row lies
+signal pins facing east and its keep-out against the west edge. No row lies
 within 20 um of it. The rows are trimmed rather than blocked, because the
 global placer counts a placement blockage against the top logic region as
-well. The far partitions' beats run east along the spine past the near port
-zone.
+well.
 
-Each egress lane is a facing pair of 512x32 SRAMs. The upper macro is placed R0
-against the top of the spine and the lower one MX against its bottom, so that
-the pins of both face a logic row along the middle of the spine. Lane 0 starts
-20 um east of the near port zone. Lane 1 ends at the east core edge, and its
-logic row holds the east port and trigger registers beside the east pins. Every
-SRAM has a 10 um keep-out. After global placement, every flop that an SRAM
-output drives directly is fixed at a free site within 30 um of that pin, since
-the slow read leaves no room for a wire across the row.
+Each egress lane is a facing pair of 512x32 SRAMs spanning the spine. The
+upper macro is placed R0 against the top of the spine and the lower one MX
+against its bottom, so that the pins of both face the row band along the
+middle of the spine. The two lanes stand side by side, lane 1 against the east
+core edge, and their bands join and run to the east pins. The band holds the
+read-data registers, the hold buffers of the SRAM inputs and the east port
+and trigger registers. Every SRAM has a 10 um keep-out. After global
+placement, every flop that an SRAM output drives directly is fixed at a free
+site within 30 um of that pin, since the slow read leaves no room for a wire
+across the band.
+
+The channel between the partitions keeps rows between the partitions' 10 um
+keep-outs, which take the port buffers of the APB, clock, reset and scan pins
+at its ends. The edge margins stay routing space.
 
 The top logic region is an exclusive region, and the rows are cut at its
-edges. The detailed placer can not legalize cells in it, so the place stage
-releases the region for legalization and then rebuilds it with every cell that
-lies wholly inside its box. The rebuilt region is kept in the database and
-checked with ``check_placement``, so later stages legalize against it.
+edges. The rows outside it (the egress band, the channel and the strips beside
+the PHY) are too few for the egress and port logic that an exclusive region
+pushes out, so the place stage takes the region down, places the spine in one
+pass and, after legalization, rebuilds the region with every cell that lies
+wholly inside its box. The rebuilt region is kept in the database, so later
+stages legalize against it.
 
 Pins are placed by edge as follows.
 
@@ -126,28 +151,27 @@ Pins are placed by edge as follows.
      - Span (um)
    * - West, above the PHY
      - NAND probes of channels 0 and 2
-     - y = 1413.04 to 1546.02
+     - y = 1348.78 to 1447.74
    * - West, below the PHY
      - NAND probes of channels 1 and 3
-     - y = 873.18 to 1013.04
+     - y = 842.94 to 948.78
    * - West, at the PHY
      - ``phy_vdda``, ``phy_vssa``
      - at the PHY's supply pins
    * - East
      - ``rec_*``, ``trig_in``, ``trig_out``
-     - y = 1102.95 to 1316.25, facing lane 1's logic row
+     - y = 1072.71 to 1217.97, facing the egress row band
    * - North
      - ``apb_*``
-     - x = 1730.16 to 2136.16
+     - x = 1770.16 to 1810.08, at the north end of the channel
    * - South
      - ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``, ``scan_*``, ``test_mode``
-     - x = 1730.16 to 2136.16
+     - x = 1770.16 to 1810.08, at the south end of the channel
 
-The north and south spans cover the space between the partitions, so these
-pins land above and below the top logic region. The east pins are kept off the
-lane 1 SRAMs and their keep-outs, because pins there pull the port registers
-onto the macros, where no row lies. Signals route on Metal2 to
-TopMetal1.
+The APB and clock, reset and scan nets run along the channel to the spine. The
+east pins are kept off the lane SRAMs and their keep-outs, because pins there
+pull the port registers onto the macros, where no row lies. Signals route on
+Metal2 to TopMetal1.
 
 The core grid carries power on TopMetal2. Straps 10 um wide run east to west
 as VDD and VSS pairs, 10 um apart at a 60 um pitch, and are fed at both die
@@ -203,22 +227,23 @@ The sizes below are measured, not planned, and name the run that gave them
      - 4
    * - partition cells
      - synthesis at 4 comparators, without buffers and ties (channel-place-5)
-     - about 21,300, 25% over the plan; no function was cut to reach it
+     - about 21,300, 25% over the requirements' 17,000; the planned size is
+       corrected to it, with sign-off's limit at 23,000 (see Size of the merge)
    * - partition outline
      - cell area with scan flops (442,489 um2) over 53%, plus the SRAMs and their
        10 um keep-outs (543,420 um2), at the width that two SRAM pairs need
-     - 1750 x 819 um, 52.9% at channel-place-3; 54.3% (459,049 um2) after the
-       die-state rework of channel-place-5, within the floorplan check's 3 points
+     - 1750 x 819 um (1,433,250 um2 against the 1.45 mm2 goal), 54.3%
+       (459,049 um2) as floorplanned in channel-route-5, within the floorplan
+       check's 3 points
    * - top logic
      - synthesis without buffers (top-place-5)
-     - 26,335 cells against 13,000; the merge holds 21,467 of them, with its
-       eight-record queues and 48 comparisons of 52-bit bounds
+     - 28,091 cells against the requirements' 13,000; the merge holds 21,927
+       of them (see Size of the merge)
    * - top outline
-     - logic region at 53% with scan flops, spine raised for the lane 0
-       corridor and far partitions moved east
-     - 3723.84 x 2536.38 um (1.47:1), with 183.04 um between the west and
-       east partitions, against the 40 um channels and the 1.6:1 outline that
-       the requirements set
+     - two partitions, the 40 um channel and the edge margins across; two
+       partitions and a spine at the top logic region's 53% up
+     - 3580.32 x 2290.68 um (8,201,367 um2 against the 8.3 mm2 goal,
+       1.563:1), 39.92 um between the west and east partitions (top-place-6)
    * - IR drop
      - 3% per core rail, shared
      - 1.0% in the partition, 2.0% at the top (not yet measured)

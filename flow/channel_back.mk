@@ -1,18 +1,10 @@
 # Channel partition flow after placement
 
 # Liberty of each corner
-# Sign-off times the standard cells with the platform's Liberty (revision
-# 0.1.3), which synthesis and placement read too. The kit's own copy
-# (revision 0.1.4) is slower: on channel-route-3's final layout it read the
-# worst path at -0.191 ns where the platform's read -0.031 ns, as sign-off
-# did. The stages from stitching to detailed routing still read the kit's
-# copy, a margin that a new routing run would take away; the ECO, the final
-# stage and the timing views read the platform's.
-CHANNEL_CORNER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
-  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(2).lib
-CHANNEL_ROUTE_SLOW_LIBS = $(call CHANNEL_CORNER_LIBS,slow_1p08V_125C,slow_1p08V_125C)
-CHANNEL_ROUTE_FAST_LIBS = $(call CHANNEL_CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+# Every stage times the standard cells with the platform's Liberty (revision
+# 0.1.3), which sign-off reads too. The kit's own copy (revision 0.1.4) is
+# slower: on channel-route-3's final layout it read the worst path at -0.191
+# ns where the platform's read -0.031 ns, as sign-off did.
 CHANNEL_SIGNOFF_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(2).lib
@@ -24,8 +16,8 @@ CHANNEL_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Settings of every stage after placement
 # These stages time the slow and the fast corner together.
 CHANNEL_BACK_ENV = \
-  SLOW_LIBS="$(CHANNEL_ROUTE_SLOW_LIBS)" \
-  FAST_LIBS="$(CHANNEL_ROUTE_FAST_LIBS)" \
+  SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
+  FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
   DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   SCAN_ENABLE_DELAY=2.0
 
@@ -80,6 +72,8 @@ CHANNEL_GRT_ENV = \
 
 # Detailed routing
 CHANNEL_DRT_ENV = \
+  ROUTE_ITERATIONS=30 \
+  ROUTE_VIOLATIONS_MAX=20 \
   ROUTING_LAYERS="Metal2 Metal5" \
   ANTENNA_DIODE=sg13g2_antennanp \
   ANTENNA_ROUNDS=3 \
@@ -87,6 +81,7 @@ CHANNEL_DRT_ENV = \
 
 # Timing fixes on the routed database
 CHANNEL_ECO_ENV = \
+  REROUTE_REACH=20 \
   SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
   FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
   ROUTING_LAYERS="Metal2 Metal5" \
@@ -94,7 +89,7 @@ CHANNEL_ECO_ENV = \
   ANTENNA_DIODE=sg13g2_antennanp \
   ANTENNA_ROUNDS=3 \
   RCX_RULES=$(CHANNEL_RCX_RULES) \
-  SETUP_MARGIN=0.0 \
+  SETUP_MARGIN=0.03 \
   HOLD_MARGIN=0.05
 
 # Fill and final checks
@@ -137,28 +132,28 @@ channel-views: $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel.lef $(CHANNEL_FINAL_VIEW_DI
 # Stages, each rerun when its input database, scripts or settings change
 $(CHANNEL_DIR)/stitch.stamp: $(CHANNEL_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_STITCH_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_stitch.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_stitch.tcl
 
 $(CHANNEL_DIR)/3_stitch.odb: $(CHANNEL_DIR)/stitch.stamp
 	$(call channel_back_stage,channel_stitch,channel_stitch,$(CHANNEL_STITCH_ENV))
 
 $(CHANNEL_DIR)/cts.stamp: $(CHANNEL_DIR)/3_stitch.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_CTS_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_cts.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/channel_cts.tcl
 
 $(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/cts.stamp
 	$(call channel_back_stage,channel_cts,channel_cts,$(CHANNEL_CTS_ENV))
 
 $(CHANNEL_DIR)/grt.stamp: $(CHANNEL_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_GRT_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/channel_route.tcl
 
 $(CHANNEL_DIR)/5_1_grt.odb: $(CHANNEL_DIR)/grt.stamp
 	$(call channel_back_stage,channel_route,channel_grt,ROUTE_STEP=global $(CHANNEL_GRT_ENV))
 
 $(CHANNEL_DIR)/route.stamp: $(CHANNEL_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_DRT_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/channel_route.tcl
 
 # Detailed routing also writes 5_2_route.spef, which the ECO reads
 $(CHANNEL_DIR)/5_2_route.odb: $(CHANNEL_DIR)/route.stamp
@@ -166,14 +161,14 @@ $(CHANNEL_DIR)/5_2_route.odb: $(CHANNEL_DIR)/route.stamp
 
 $(CHANNEL_DIR)/eco.stamp: $(CHANNEL_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_ECO_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_eco.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/routing.tcl flow/scripts/channel_eco.tcl
 
 $(CHANNEL_DIR)/5_3_eco.odb: $(CHANNEL_DIR)/eco.stamp
 	$(call channel_back_stage,channel_eco,channel_eco,$(CHANNEL_ECO_ENV))
 
 $(CHANNEL_DIR)/final.stamp: $(CHANNEL_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_FINAL_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_final.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/channel_final.tcl
 
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.sdc
 $(CHANNEL_DIR)/6_final.odb: $(CHANNEL_DIR)/final.stamp

@@ -41,7 +41,7 @@ CHANNEL_ENV = \
 # Floorplan
 # The outline is sized for 53% utilization with scan flops, once the SRAMs
 # and their keep-outs are taken out (make utilization prints the height).
-CHANNEL_PIN_ZONE = 650 900
+CHANNEL_PIN_ZONE = 1400 1735
 CHANNEL_PIN_GROUPS = beat_ rec_ evt_ cfg_ cap_ sts_ chan_id clk rst_n scan_ test_mode
 CHANNEL_FLOORPLAN_ENV = \
   DIE_SIZE="1750 819" \
@@ -86,7 +86,7 @@ CHANNEL_CHECK_ENV = \
   MACRO_KEEPOUT=10 \
   PAIRED_MACROS="RM_IHPSG13_2P_*" \
   MACRO_EDGE=north \
-  PIN_RULES="{* south 650 900}" \
+  PIN_RULES="{* south 1400 1735}" \
   PIN_GROUPS="beat_ rec_ evt_ cfg_ cap_ sts_ chan_id clk rst_n scan_ test_mode" \
   SCAN_CHAINS=4 \
   LIMITS=signoff/lpa_channel.limits.toml
@@ -161,7 +161,7 @@ $(CHANNEL_DIR)/2_pdn.odb: $(CHANNEL_DIR)/pdn.stamp
 
 $(CHANNEL_DIR)/place.stamp: $(CHANNEL_DIR)/2_pdn.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_PLACE_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/channel_place.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/channel_place.tcl
 
 $(CHANNEL_DIR)/3_place.odb: $(CHANNEL_DIR)/place.stamp
 	$(call channel_stage,channel_place,$(CHANNEL_PLACE_ENV))

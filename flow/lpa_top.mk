@@ -24,7 +24,7 @@ TOP_UNITS = \
 TOP_RTL ?= rtl/lpa_pkg.sv $(sort $(filter-out rtl/lpa_pkg.sv,$(TOP_UNITS) $(CHANNEL_RTL)))
 
 # Units placed in the top logic region
-TOP_REGION_MODULES = lpa_merge lpa_apb_slave lpa_regs_top lpa_sequencer
+TOP_REGION_MODULES = lpa_merge lpa_apb_slave lpa_regs_top lpa_sequencer lpa_timebase
 
 # Views of the hardened blocks
 PHY_VIEWS = views/lpa_phy.lef views/lpa_phy_slow.lib views/lpa_phy_fast.lib
@@ -47,26 +47,20 @@ TOP_ENV = \
     views/lpa_phy_slow.lib $(CHANNEL_VIEW_DIR)/lpa_channel_slow.lib"
 
 # Floorplan
-# The spine is at least as tall as the PHY with its keep-out and an egress
-# pair. The floorplan widens the die for the top logic region and raises the
-# spine only until the outline is back to the planned aspect ratio.
-# The spine is raised further until the corridor between lane 0's SRAMs is
-# CORRIDOR_MIN_HEIGHT (um) high. At 297.6 um, 1,517 nets crossed the middle
-# of lane 0 against about 955 Metal3 and Metal5 tracks in the corridor and
-# 740 Metal5 tracks over the SRAMs (after the global-route adjustments). A
-# global route of the placed top overflowed by 86,905, three quarters of it
-# over the near partitions. At 411 um the corridor holds about 1,320 tracks
-# and the same route had no overflow. The space between the west and east
-# partitions narrows from 329.0 to 183.0 um.
+# The partitions stand in a 2 x 2 array with a channel of CHANNEL_GAP (um)
+# between the west and east copies. The spine between the north and south
+# copies holds the PHY at its west end, the egress SRAMs at its east end as
+# two facing pairs round a row band of at least EGRESS_BAND (um), and the top
+# logic region between them. The region's length follows from the die's
+# width, and the floorplan makes the spine as tall as the region's measured
+# cell area needs at REGION_UTILIZATION, which sets the aspect ratio; it
+# stops if the ratio falls outside ASPECT_MIN to ASPECT_MAX.
 TOP_FLOORPLAN_ENV = \
   EDGE_MARGIN=20 \
-  SPINE_MIN_HEIGHT=520 \
-  CORRIDOR_MIN_HEIGHT=410 \
   CHANNEL_GAP=40 \
-  LANE_GAP=20 \
-  ASPECT_RATIO=1.6 \
-  ASPECT_MIN=1.45 \
-  ASPECT_MAX=1.75 \
+  EGRESS_BAND=40 \
+  ASPECT_MIN=1.52 \
+  ASPECT_MAX=1.68 \
   REGION_MODULES="$(TOP_REGION_MODULES)" \
   REGION_UTILIZATION=53
 
@@ -87,16 +81,13 @@ TOP_PDN_ENV = \
   PHY_SUPPLY_DROP_PCT=2.0
 
 # Placement
-# The logic region is filled to 53% at the floorplan, and with the pin
-# density adjustment the global placer sees about 58% there. At a target
-# density of 0.60 a run stopped on GPL-0305 (a step length of NaN), so 0.70
-# is used. The placer diverges on the cells outside the region and reverts
-# to a snapshot in which the region is still at about 30% overflow and
-# clumped; global routing of such a placement overflowed by 11,757 inside
-# the merge (run top-route-3). The first pass therefore stops at
-# FIRST_OVERFLOW, short of where every top run diverged, and the region is
-# placed a second time on its own at REGION_DENSITY, with the other cells
-# held. At 0.60 and 0.65 that pass ended at the 10% overflow target.
+# The logic region is filled to 53% at the floorplan. The spine is placed in
+# one pass with the region taken down, and the region is gathered from its
+# box after legalization. The beats' repeaters and the repairs fill the
+# region to about 65%, and the lower the placer's target density, the less
+# the legalizer has to move: at 0.65, 0.55 and 0.50 it moved cells up to
+# 183, 146 and 140 um, and global routing read -3.52 (after the tree's
+# repair), -0.99 and -0.66 ns at the slow corner (top-place-6).
 # Four chains in the clk domain and one in the apb_clk domain take scan_in
 # and scan_out from bit 16 up, after the partitions' sixteen. The NAND probe
 # inputs run straight to the PHY's analog receivers and are timed inside it,
@@ -107,9 +98,8 @@ TOP_PDN_ENV = \
 # missed by 0.8 ns behind 6 to 11 buffers.
 TOP_PLACE_ENV = \
   DONT_USE="$(TOP_DONT_USE)" \
-  PLACE_DENSITY=0.70 \
-  FIRST_OVERFLOW=0.25 \
-  REGION_DENSITY=0.60 \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  PLACE_ARGS="$(TOP_PLACE_ARGS)" \
   CAP_MARGIN=$(TOP_CAP_MARGIN) \
   SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   CAPTURE_REACH=30 \
@@ -117,6 +107,9 @@ TOP_PLACE_ENV = \
   SCAN_FIRST_CHAIN=16 \
   UNTIMED_INPUTS="nand_*" \
   ASYNC_INPUTS="rst_n apb_rst_n"
+
+TOP_PLACE_DENSITY ?= 0.50
+TOP_PLACE_ARGS ?=
 
 # Repair holds every net's capacitance this many percent below the kit's
 # 0.3 pF, as in the partition. Without it a 1x OAI21 drove 157 fF with a

@@ -25,7 +25,37 @@ PHY_SUPPLY_ENV = \
   PHY_SUPPLY_VOLTAGE=1.2 \
   PHY_SUPPLY_DROP_PCT=2.0
 
-.PHONY: check-tm2 check-phy-supply
+# Top floorplan
+# The targets are typed apart from the flow's settings, so that a wrong
+# setting is caught here rather than repeated. The keep-outs follow TOP_ENV
+# on the command line and override its values. The database is not a
+# prerequisite, so that the check never rebuilds the top over the database
+# it is given, and a missing one fails the check.
+TOP_CHECK_DB ?= $(TOP_DIR)/3_place.odb
+TOP_REGION_DB ?= $(TOP_DIR)/2_floorplan.odb
+TOP_CHECK_ENV = \
+  CHECK_DB=$(TOP_CHECK_DB) \
+  ASPECT_RANGE="1.52 1.68" \
+  CHANNEL_MAX=40 \
+  MACRO_KEEPOUT=10 \
+  PHY_KEEPOUT=20 \
+  EGRESS_BAND=40 \
+  REGION_NAME=top_logic \
+  REGION_DB=$(TOP_REGION_DB) \
+  UTILIZATION_TARGET=53 \
+  UTILIZATION_TOLERANCE=3 \
+  CAPTURE_REACH=30 \
+  PARTITIONS="u_channel0 north-west R0 u_channel1 south-west MX u_channel2 north-east MY u_channel3 south-east R180" \
+  PHY="u_phy R0" \
+  EGRESS_PAIRS="{u_egress/g_lane[0].u_high/u_macro R0 u_egress/g_lane[0].u_low/u_macro MX} \
+    {u_egress/g_lane[1].u_high/u_macro R0 u_egress/g_lane[1].u_low/u_macro MX}" \
+  PIN_SIDES="{nand_* west off-phy} {rec_* east} {trig_* east} {apb_p* north channel} \
+    {clk south channel} {rst_n south channel} {apb_clk south channel} {apb_rst_n south channel} \
+    {scan_en south channel} {test_mode south channel} {scan_in* south channel} {scan_out* south channel} \
+    {phy_vdda west} {phy_vssa west}" \
+  LIMITS=signoff/lpa_top.limits.toml
+
+.PHONY: check-tm2 check-phy-supply check-floorplan-top
 
 check-tm2: $(TM2_LAYOUT)
 	mkdir -p $(CHECK_DIR)
@@ -36,3 +66,14 @@ check-phy-supply: $(PHY_SUPPLY_DB)
 	mkdir -p $(CHECK_DIR)
 	env $(PHY_SUPPLY_ENV) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_phy_supply.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/check_phy_supply.log
+
+# The region's utilization is read from the floorplan's database, in a
+# session of its own, and every other target from the placed one.
+check-floorplan-top:
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	env $(TOP_ENV) $(TOP_CHECK_ENV) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_region_utilization.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/check_region_utilization.log || status=1; \
+	env $(TOP_ENV) $(TOP_CHECK_ENV) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_top_floorplan.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/check_top_floorplan.log || status=1; \
+	exit $$status

@@ -64,6 +64,7 @@ TOP_CTS_ENV = \
 TOP_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15
 TOP_SETUP_GATE ?= -0.1
 TOP_GRT_ENV = \
+  PARTITION_MASTER=lpa_channel \
   CAP_MARGIN=$(TOP_CAP_MARGIN) \
   SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
   ROUTING_LAYERS="Metal2 TopMetal1" \
@@ -78,6 +79,8 @@ TOP_GRT_ENV = \
 
 # Detailed routing
 TOP_DRT_ENV = \
+  ROUTE_ITERATIONS=30 \
+  ROUTE_VIOLATIONS_MAX=20 \
   ROUTING_LAYERS="Metal2 TopMetal1" \
   ANTENNA_DIODE=sg13g2_antennanp \
   ANTENNA_ROUNDS=3 \
@@ -85,6 +88,7 @@ TOP_DRT_ENV = \
 
 # Timing fixes on the routed database
 TOP_ECO_ENV = \
+  REROUTE_REACH=20 \
   ECO_NEIGHBOUR_UM=10 \
   ECO_MAX_MOVE_UM=20 \
   ECO_WEAK_HPWL_UM=100 \
@@ -143,7 +147,7 @@ $(TOP_DIR)/3_stitch.odb: $(TOP_DIR)/stitch.stamp
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/3_stitch.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_CTS_ENV)' $< $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_cts.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/top_cts.tcl
 
 # The clock tree stage also writes 4_cts_skew.rpt, the PHY against the partitions
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
@@ -151,14 +155,14 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.stamp
 
 $(TOP_DIR)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_GRT_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/top_route.tcl
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/grt.stamp
 	$(call top_back_stage,top_route,top_grt,ROUTE_STEP=global $(TOP_GRT_ENV))
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_DRT_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_route.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/top_route.tcl
 
 # Detailed routing also writes 5_2_route.spef, which the ECO reads
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
@@ -166,14 +170,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_ECO_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_eco.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/routing.tcl flow/scripts/top_eco.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
 	$(call top_back_stage,top_eco,top_eco,$(TOP_ECO_ENV))
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_FINAL_ENV)' $< $(TOP_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/top_final.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/top_final.tcl
 
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.sdc
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp

@@ -275,6 +275,28 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas; SIGNOFF PASS
      - 45,144 cells without fill
      - top-route-9.rst
+   * - channel-route-5
+     - partition
+     - ad770e8, stages of the commit named in the README
+     - @CH_STAGE@
+     - @CH_WNS@
+     - 0
+     - @CH_HOLD@
+     - 0
+     - @CH_DRC@
+     - @CH_CELLS@
+     - channel-route-5.rst
+   * - top-place-6
+     - top
+     - ad770e8, stages of the commit named in the README
+     - global routing (second floorplan, 11 tries)
+     - -0.236 after the global route stage's repair (try 11), against its gate of -0.1
+     - -8.14
+     - +0.153 slow, +0.052 fast
+     - 0
+     - not run
+     - 38,764 cells of the top's own logic after placement, 10,673 of them buffers (try 10)
+     - top-place-6.rst
 
 make signoff
 ------------

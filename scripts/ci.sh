@@ -37,7 +37,7 @@ check corner-parasitics tests/parasitics/run.sh
 check phy-views make phy-views
 check phy-rebuilt signoff run signoff/lpa_top.toml --only rebuilt --out build/signoff/ci-top-rebuilt -j "$THREADS"
 check channel-place make channel-place THREADS="$THREADS"
-check floorplan-targets make check-floorplan
+check floorplan-targets make check-floorplan-channel
 check channel-early signoff run signoff/lpa_channel.toml --early build/lpa_channel/3_place.odb --out build/signoff/ci-channel-early -j "$THREADS"
 check top-synth make top-synth THREADS="$THREADS"
 check top-early signoff run signoff/lpa_top.toml --early build/lpa_top/1_synth.v --out build/signoff/ci-top-early -j "$THREADS"

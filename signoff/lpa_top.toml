@@ -118,3 +118,11 @@ says = "out of order"
 patch = "tests/faults/merge_horizon_short_two.patch"
 command = "make merge-bench"
 says = "out of order"
+
+# the top's floorplan check on a channel 30 um too wide (make check-floorplan-top)
+[[fault]]
+name = "top_floorplan_channel_wide"
+build = "env FAULT=channel_wide FAULT_DB=build/lpa_top/3_place.odb openroad -exit -no_init -no_splash tests/cases/top_floorplan_faults.tcl"
+needs = ["build/lpa_top/3_place.odb", "build/lpa_top/2_floorplan.odb"]
+command = "make check-floorplan-top"
+says = "FAIL north channel is wider than 40 um"

@@ -1,6 +1,8 @@
 # Channel partition clock tree
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/4_cts_timing.rpt
 file delete $report
@@ -14,6 +16,7 @@ foreach corner {slow fast} {
 }
 read_db $stage_dir/3_stitch.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 
@@ -24,18 +27,6 @@ set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
 
-# Report setup and hold at each corner, also into the report file
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-12s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
 
 # Build the tree
 # A leaf takes at most CTS_CLUSTER_SIZE sinks, and the trunk is buffered

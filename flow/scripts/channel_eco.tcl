@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/routing.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/5_3_eco_timing.rpt
 file delete $report
@@ -15,6 +17,7 @@ foreach corner {slow fast} {
 }
 read_db $stage_dir/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
 
 # Read the wires that the routing stage extracted
 # Extracting here, before the ECO's own routing, would drop the router's
@@ -44,18 +47,6 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Report setup and hold at each corner, also into the report file
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-10s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
 
 # Count what the routed design misses
 report_corners "routed" $report
@@ -127,8 +118,12 @@ global_connect
 check_supplies
 
 # Route the changed nets
+set blockages [clear_violations $stage_dir/5_2_route_drc.rpt]
 set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1]
 detailed_route {*}$route_args
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if { [check_antennas] == 0 } {
     break

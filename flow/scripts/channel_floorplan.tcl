@@ -84,7 +84,12 @@ check_macros
 set keepout $::env(MACRO_KEEPOUT)
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
-# Group the ports by interface in one zone of the spine face
+# Group the ports by interface in one window at the east end of the spine face
+# The window lies under the history pair, and the die-state pair keeps the
+# west end. Three layouts with the die-state pair over the window (against
+# the east edge, beside the history pair, or with an open column east of it)
+# left nets of the die-state logic detouring round its SRAMs, or crowded the
+# corner at the window, and missed setup at global route by 0.8 to 1.8 ns.
 lassign $::env(PIN_ZONE) zone_start zone_end
 place_port_pins $zone_start $zone_end $::env(PIN_GROUPS)
 

@@ -1,6 +1,8 @@
 # Channel partition routing
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
 set stage_dir $::env(STAGE_DIR)
 set step $::env(ROUTE_STEP)
 if { $step ni {global detailed} } {
@@ -16,6 +18,7 @@ foreach corner {slow fast} {
 }
 read_db $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
@@ -29,18 +32,6 @@ set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports sc
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
-# Report setup and hold at each corner, also into the report file
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-14s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
 
 if { $step eq "global" } {
   set report $stage_dir/5_1_grt_timing.rpt
@@ -151,7 +142,11 @@ if { $step eq "global" } {
 if { ![grt::have_routes] } {
   error "route: 5_1_grt.odb holds no global routes"
 }
-set route_args [list -output_drc $stage_dir/5_2_route_drc.rpt -output_maze $stage_dir/5_2_maze.log -verbose 1]
+# Stop the router's iterations early
+# Past about 30 the count only stays where it is: channel-route-5's first try
+# reached one Metal5 short at the 33rd and held it through the 60th.
+set route_args [list -output_drc $stage_dir/5_2_route_drc.rpt -output_maze $stage_dir/5_2_maze.log -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
 # Repair the antennas that the router left, then route again
@@ -178,9 +173,15 @@ foreach net [[ord::get_db_block] getNets] {
 set violations [drt::detailed_route_num_drvs]
 puts "route: $unrouted unrouted nets, $violations router violations, $antennas antenna violations"
 report_design_area
-if { $unrouted > 0 || $violations > 0 } {
+if { $unrouted > 0 || $violations > $::env(ROUTE_VIOLATIONS_MAX) } {
   write_db $stage_dir/5_2_route-failed.odb
   error "route: detailed routing is not clean; see 5_2_route_drc.rpt and 5_2_route-failed.odb"
+}
+
+# Hand a few router violations to the ECO stage, which routes their nets
+# again in a session of its own and fails on any that is left
+if { $violations > 0 } {
+  puts "route: $violations router violations left for the ECO stage; see 5_2_route_drc.rpt"
 }
 
 # Hand antennas that are left to the ECO stage, which repairs them again
@@ -192,16 +193,14 @@ write_db $stage_dir/5_2_route.odb
 
 # Report the routed timing at both corners
 # Extraction comes after the write, because it drops the router's patches.
-# The platform's rules have one process corner, so the slow and the fast
-# corner share its parasitics.
+# The platform's rules have one process corner; each corner reads it scaled
+# as sign-off scales it.
 set report $stage_dir/5_2_route_timing.rpt
 file delete $report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_2_route.spef
-}
+read_corner_spefs $stage_dir/5_2_route.spef {slow fast} $stage_dir/objects_route
 report_corners "detailed route" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report

@@ -1,7 +1,9 @@
 # Channel partition scan stitching
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/parasitics.tcl
 load_stage $::env(STAGE_DIR)/3_place.odb
+scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {{} slow}
 read_sdc_strict $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

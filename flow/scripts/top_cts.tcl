@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/4_cts_timing.rpt
 set skew_report $stage_dir/4_cts_skew.rpt
@@ -35,18 +36,6 @@ set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports sc
 # corner and held the partition's ECO at its enable pins.
 set_false_path -setup -from [get_ports scan_en]
 
-# Report setup and hold at each corner, also into the report file
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-12s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
 
 # Find the spine between the north and the south partitions
 set die [$block getDieArea]
@@ -134,6 +123,28 @@ foreach zone {west centre east} {
   puts [format "cts: %-6s zone, %d sinks" $zone [llength [dict get $sinks $zone]]]
 }
 
+# Legalize the cells added since the given set, the rest held
+# Legalized with the rest, the tree's buffers moved placed cells up to
+# 227 um (HPWL +12%) in the second floorplan's crowded spine, and the tree
+# stage read the merge's time rebuild 3.7 ns worse than placement had.
+proc legalize_added { before } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  legalize
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+set placed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
+
 # Place a line of trunk buffers along a path of points
 # A buffer goes every TRUNK_SPACING along the path, and at its end. The
 # buffers are fixed and the trunk nets left alone by later repair.
@@ -217,7 +228,7 @@ dict for {zone zone_sinks} $sinks {
 }
 
 # Legalize the trunk, connect its supplies, then fix it
-legalize
+legalize_added $placed_cells
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM
 }
@@ -310,7 +321,7 @@ proc split_clock_fanout { limit } {
 set split_buffers [split_clock_fanout $::env(CTS_CLUSTER_SIZE)]
 puts "cts: $split_buffers buffers split clock nets over a fanout of $::env(CTS_CLUSTER_SIZE)"
 set_propagated_clock [all_clocks]
-legalize
+legalize_added $placed_cells
 
 # Count the port budgets from the built tree
 # Read again with the tree built, the SDC gives every port delay a reference
@@ -450,7 +461,7 @@ while { [worst_skew $rows] > $::env(MACRO_SKEW_LIMIT) / 2.0 && $balance_cells < 
   set rows [measure_skew]
   puts [format "cts: %s ahead of %s, worst macro skew %.3f ns (was %.3f)" $cell $target [worst_skew $rows] $before]
 }
-legalize
+legalize_added $placed_cells
 
 # Repair setup, then hold
 # Hold goes last so that setup repair can not undo it. The SRAM inputs need

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/6_final_timing.rpt
 file delete $report
@@ -86,23 +87,14 @@ write_sdc -no_timestamp $stage_dir/6_final.sdc
 
 # Report setup and hold at each corner, in function mode and with scan_en free
 # Function mode is the SDC as written. Freeing scan_en adds the shift paths
-# (Q to SCD), whose hold the flow repaired.
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-10s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
+# (Q to SCD), whose hold the flow repaired. Sign-off holds scan_en constant
+# in each mode, so no setup path starts at it here either.
 report_corners "function" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_corners "scan free" $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 

@@ -123,82 +123,62 @@ if { [llength $region_cells] == 0 } {
   error "floorplan: no cell belongs to the top logic region"
 }
 
-# Find the partition's port zone along its spine face
-set channel_master [[dict get $channels 0] getMaster]
-set zone_low {}
-set zone_high {}
-foreach mterm [$channel_master getMTerms] {
-  if { [$mterm getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set box [$mterm getBBox]
-  if { $zone_low eq {} || [$box xMin] < $zone_low } {
-    set zone_low [$box xMin]
-  }
-  if { $zone_high eq {} || [$box xMax] > $zone_high } {
-    set zone_high [$box xMax]
-  }
-}
-
 # Size the outline from the partition and the top logic region
-# Two partitions and the spine are stacked up the die, and two partitions
-# with the space between them lie across it. The region fills the spine
-# between egress lane 0 and the far port zone. It grows east first, which
-# moves the far partitions east, and the spine is raised until the outline
-# comes down to the planned aspect ratio and the corridor between lane 0's
-# SRAMs is tall enough. Every west-to-east signal of the spine crosses lane 0
-# there, because the partitions leave no routing layer free above them and
-# the SRAMs leave only Metal5.
+# The four partitions stand in a 2 x 2 array with one routing channel between
+# the west and east copies and the spine between the north and south copies.
+# The spine holds, from west to east, the PHY with its keep-out, the top
+# logic region, and the egress block: its four SRAMs as two facing pairs side
+# by side, each pair spanning the spine. The region fills the spine between
+# the PHY zone and the egress block, so its length is fixed by the die's
+# width, and the spine is made as tall as the region needs at its
+# utilization, with the partitions' keep-outs along its edges, and no less
+# than the PHY with its keep-out or an egress pair with its row band need.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
+set channel_master [[dict get $channels 0] getMaster]
 set channel_width [$channel_master getWidth]
 set channel_height [$channel_master getHeight]
 set margin [expr {round($::env(EDGE_MARGIN) * $dbu)}]
 set margin_x [snap_up $margin $site_width]
 set margin_y [snap_up $margin $row_height]
 set gap [expr {round($::env(CHANNEL_GAP) * $dbu)}]
-set lane_gap [expr {round($::env(LANE_GAP) * $dbu)}]
+set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+set phy_keepout [expr {round($::env(PHY_KEEPOUT) * $dbu)}]
 set sram_master [[lindex [dict get $lanes 0] 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
-set lane_left [snap_up [expr {$margin_x + $zone_high + $lane_gap}] $site_width]
-set region_left [snap_up [expr {$lane_left + $sram_width + round($::env(MACRO_KEEPOUT) * $dbu)}] $site_width]
-set free_width [expr {($margin_x + $channel_width + $gap + $zone_low - $lane_gap - $region_left) / $um}]
-set utilization [expr {$::env(REGION_UTILIZATION) / 100.0}]
-set spine_height [snap_up [expr {round($::env(SPINE_MIN_HEIGHT) * $dbu)}] $row_height]
-set corridor_min [expr {round($::env(CORRIDOR_MIN_HEIGHT) * $dbu)}]
-while { 1 } {
-  set region_width [expr {$region_area / $utilization / ($spine_height / $um)}]
-  set extra [snap_up [expr {round(max(0.0, $region_width - $free_width) * $dbu)}] $site_width]
-  set width [expr {2 * $margin_x + 2 * $channel_width + $gap + $extra}]
-  set height [expr {2 * $margin_y + 2 * $channel_height + $spine_height}]
-  set corridor [expr {$spine_height - 2 * $sram_height}]
-  if { double($width) / $height <= $::env(ASPECT_RATIO) && $corridor >= $corridor_min } {
-    break
-  }
-  if { $spine_height > 2 * $channel_height } {
-    error "floorplan: no spine up to [expr {$spine_height / $um}] um brings the outline to $::env(ASPECT_RATIO):1\
-      with a lane 0 corridor of $::env(CORRIDOR_MIN_HEIGHT) um"
-  }
-  incr spine_height $row_height
-}
-puts [format "floorplan: top logic region needs %.0f um2 of cells, %.1f um x %.1f um at %s%%" \
-  $region_area $region_width [expr {$spine_height / $um}] $::env(REGION_UTILIZATION)]
-puts [format "floorplan: lane 0 corridor %.2f um high, space between west and east partitions %.2f um" \
-  [expr {$corridor / $um}] [expr {($gap + $extra) / $um}]]
+set phy_width [[$phy getMaster] getWidth]
+set phy_height [[$phy getMaster] getHeight]
 
-set east_x [snap_up [expr {$margin_x + $channel_width + $gap + $extra}] $site_width]
-set die_width [snap_up [expr {$east_x + $channel_width + $margin_x}] $site_width]
+set east_x [expr {($margin_x + $channel_width + $gap) / $site_width * $site_width}]
+set gap [expr {$east_x - $margin_x - $channel_width}]
+set die_width [expr {2 * $margin_x + [snap_up [expr {$east_x + $channel_width - $margin_x}] $site_width]}]
+set phy_x [snap_up $phy_keepout $site_width]
+set lane_x [dict create 1 [expr {($die_width - $margin_x - $sram_width) / $site_width * $site_width}]]
+dict set lane_x 0 [expr {([dict get $lane_x 1] - 2 * $keepout - $sram_width) / $site_width * $site_width}]
+set region_left [snap_up [expr {$phy_x + $phy_width + $phy_keepout}] $site_width]
+set region_right [expr {([dict get $lane_x 0] - $keepout) / $site_width * $site_width}]
+set region_length [expr {($region_right - $region_left) / $um}]
+set utilization [expr {$::env(REGION_UTILIZATION) / 100.0}]
+set region_height [expr {$region_area / $utilization / $region_length + 2 * $::env(MACRO_KEEPOUT)}]
+set band [expr {round($::env(EGRESS_BAND) * $dbu)}]
+set spine_min [expr {max($phy_height + 2 * $phy_keepout, 2 * ($sram_height + $keepout) + $band)}]
+set spine_height [snap_up [expr {max($spine_min, round($region_height * $dbu))}] $row_height]
 set spine_bottom [snap_up [expr {$margin_y + $channel_height}] $row_height]
 set spine_top [expr {$spine_bottom + $spine_height}]
-set die_height [snap_up [expr {$spine_top + $channel_height + $margin_y}] $row_height]
+set north_y [snap_up $spine_top $row_height]
+set die_height [snap_up [expr {$north_y + $channel_height + $margin_y}] $row_height]
 set aspect [expr {double($die_width) / $die_height}]
-puts [format "floorplan: die %.2f x %.2f um, aspect %.2f:1, spine from %.2f to %.2f um, far partitions %.2f um further east" \
-  [expr {$die_width / $um}] [expr {$die_height / $um}] $aspect [expr {$spine_bottom / $um}] \
-  [expr {$spine_top / $um}] [expr {$extra / $um}]]
+puts [format "floorplan: top logic region needs %.0f um2 of cells, %.1f um long, %.1f um tall at %s%%" \
+  $region_area $region_length $region_height $::env(REGION_UTILIZATION)]
+puts [format "floorplan: spine %.2f um tall (at least %.2f um for the PHY and the egress pairs), from %.2f to %.2f um" \
+  [expr {$spine_height / $um}] [expr {$spine_min / $um}] [expr {$spine_bottom / $um}] [expr {$spine_top / $um}]]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2, aspect %.3f:1, %.2f um between the west and east partitions" \
+  [expr {$die_width / $um}] [expr {$die_height / $um}] [expr {double($die_width) * $die_height / $um / $um}] \
+  $aspect [expr {$gap / $um}]]
 if { $aspect < $::env(ASPECT_MIN) || $aspect > $::env(ASPECT_MAX) } {
-  error [format "floorplan: aspect %.2f:1 is outside %s to %s" $aspect $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
+  error [format "floorplan: aspect %.3f:1 is outside %s to %s" $aspect $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
 }
 initialize_floorplan \
   -die_area [list 0 0 [expr {$die_width / $um}] [expr {$die_height / $um}]] \
@@ -214,25 +194,27 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-TopMetal1
 
-# Place the partitions around the spine
-# The south copies are mirrored about the x axis, so that every copy's ports
-# face the spine.
-set north_y [expr {$die_height - $margin_y - $channel_height}]
+# Place the partitions around the spine and the channel
+# The partition's ports lie in a window at the east end of its spine face.
+# The south copies are mirrored about the x axis and the east copies about
+# the y axis, so that every copy's ports face the spine beside the channel.
 set south_y [expr {$spine_bottom - $channel_height}]
 foreach {index x y orient} [list \
     0 $margin_x $north_y R0 \
     1 $margin_x $south_y MX \
-    2 $east_x $north_y R0 \
-    3 $east_x $south_y MX] {
+    2 $east_x $north_y MY \
+    3 $east_x $south_y R180] {
   set inst [dict get $channels $index]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if { [$box xMin] != $x || [$box yMin] != $y } {
+    error "floorplan: [$inst getName] landed at ([$box xMin], [$box yMin]), not ($x, $y)"
+  }
 }
 
 # Place the PHY at the west end of the spine, its signal face to the east
-set phy_x [snap_up [expr {round($::env(PHY_KEEPOUT) * $dbu)}] $site_width]
-set phy_height [[$phy getMaster] getHeight]
 set phy_y [snap_up [expr {($spine_bottom + $spine_top - $phy_height) / 2}] $row_height]
 $phy setOrient R0
 $phy setLocation $phy_x $phy_y
@@ -258,22 +240,22 @@ proc pin_span { insts } {
   }
   return [list $low $high]
 }
-lassign [pin_span [list [dict get $channels 0] [dict get $channels 1]]] near_low near_high
-lassign [pin_span [list [dict get $channels 2] [dict get $channels 3]]] far_low far_high
-puts [format "floorplan: port zones from %.1f to %.1f um and from %.1f to %.1f um" \
-  [expr {$near_low / $um}] [expr {$near_high / $um}] [expr {$far_low / $um}] [expr {$far_high / $um}]]
-
-# Place the egress lanes as facing pairs
-# The SRAM pins lie on the bottom edge of the unrotated macro. The upper
-# macro of a lane keeps R0 and the lower one is mirrored, so that both face a
-# logic row along the middle of the spine. Lane 0 lies between the near port
-# zone and the centre, lane 1 at the east end beside the record pins.
-set lane_x [dict create \
-  0 $lane_left \
-  1 [expr {($die_width - $margin_x - $sram_width) / $site_width * $site_width}]]
-if { $lane_left < [snap_up [expr {$near_high + $lane_gap}] $site_width] || $lane_left + $sram_width > $die_width / 2 } {
-  error "floorplan: egress lane 0 does not fit between the near port zone and the centre"
+lassign [pin_span [list [dict get $channels 0] [dict get $channels 1]]] west_low west_high
+lassign [pin_span [list [dict get $channels 2] [dict get $channels 3]]] east_low east_high
+set centre [expr {$die_width / 2.0}]
+puts [format "floorplan: port zones from %.1f to %.1f um and from %.1f to %.1f um, at most %.1f um from the centre line" \
+  [expr {$west_low / $um}] [expr {$west_high / $um}] [expr {$east_low / $um}] [expr {$east_high / $um}] \
+  [expr {max($centre - $west_low, $east_high - $centre) / $um}]]
+if { $west_low < $region_left || $east_high > [dict get $lane_x 0] } {
+  error "floorplan: a port zone lies beyond the PHY zone or the egress SRAMs"
 }
+
+# Place the egress SRAMs as two facing pairs at the east end of the spine
+# The SRAM pins lie on the bottom edge of the unrotated macro. In each pair
+# the upper macro keeps R0 against the top of the spine and the lower one is
+# mirrored against its bottom, so that both face the row band along the
+# middle of the spine, which holds the read-data registers, the hold buffers
+# of the SRAM inputs and the east port. Lane 1 lies against the east edge.
 foreach lane {0 1} {
   lassign [lsort [lmap inst [dict get $lanes $lane] {$inst getName}]] upper lower
   set upper [$block findInst $upper]
@@ -286,6 +268,10 @@ foreach lane {0 1} {
     $inst setPlacementStatus FIRM
   }
 }
+set band_bottom [expr {$spine_bottom + $sram_height + $keepout}]
+set band_top [expr {$spine_top - $sram_height - $keepout}]
+puts [format "floorplan: egress row band %.2f um tall, from %.2f to %.2f um" \
+  [expr {($band_top - $band_bottom) / $um}] [expr {$band_bottom / $um}] [expr {$band_top / $um}]]
 
 # Report the macros and check them
 foreach inst [$block getInsts] {
@@ -293,39 +279,36 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  puts [format "floorplan: %-40s %-3s (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
+  puts [format "floorplan: %-40s %-4s (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
     [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
 }
 check_macros
 
-# Keep rows in the spine and between the partitions
-# Once the far partitions have moved east, the space between the partitions
-# is wider than a routing channel, so it takes rows for the top's own cells.
-# The margins stay routing space.
-set column_left [expr {$margin_x + $channel_width}]
+# Keep rows in the spine and in the channel between the partitions
+# The channel's rows, between the partitions' keep-outs, take the port
+# buffers of the APB, clock, reset and scan pins at its ends. The margins
+# stay routing space.
+set column_left [snap_up [expr {$margin_x + $channel_width}] $site_width]
 set column_sites [expr {($east_x - $column_left) / $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top } {
     continue
   }
-  if { $extra > 0 } {
-    odb::dbRow_create $block [$row getName]_column $site $column_left [$box yMin] \
-      [$row getOrient] [$row getDirection] $column_sites $site_width
-  }
+  odb::dbRow_create $block [$row getName]_column $site $column_left [$box yMin] \
+    [$row getOrient] [$row getDirection] $column_sites $site_width
   odb::dbRow_destroy $row
 }
 cut_rows -halo_width_x $::env(MACRO_KEEPOUT) -halo_width_y $::env(MACRO_KEEPOUT)
 
-# Keep cells 20 um clear of the PHY
+# Keep cells clear of the PHY
 # The rows are trimmed instead of blocked, because the global placer counts a
 # placement blockage against the top logic region as well.
-set keepout [expr {round($::env(PHY_KEEPOUT) * $dbu)}]
 set phy_box [$phy getBBox]
-set keep_left [expr {[$phy_box xMin] - $keepout}]
-set keep_bottom [expr {[$phy_box yMin] - $keepout}]
-set keep_right [expr {[$phy_box xMax] + $keepout}]
-set keep_top [expr {[$phy_box yMax] + $keepout}]
+set keep_left [expr {[$phy_box xMin] - $phy_keepout}]
+set keep_bottom [expr {[$phy_box yMin] - $phy_keepout}]
+set keep_right [expr {[$phy_box xMax] + $phy_keepout}]
+set keep_top [expr {[$phy_box yMax] + $phy_keepout}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box xMax] > $keep_left && [$box xMin] < $keep_right
@@ -334,15 +317,8 @@ foreach row [$block getRows] {
   }
 }
 
-# Draw the region over the spine's full height east of lane 0
-# It stops short of the far port zone, which the far beats and the records
-# pass through.
-set region_limit [expr {$far_low - $lane_gap}]
-set region_right [snap_up [expr {$region_left + round($region_width * $dbu)}] $site_width]
-if { $region_right > $region_limit } {
-  error [format "floorplan: the top logic region needs %.1f um but %.1f um are free before the far port zone" \
-    $region_width [expr {($region_limit - $region_left) / $um}]]
-}
+# Draw the region over the spine's full height between the PHY zone and the
+# egress block
 set region [odb::dbRegion_create $block top_logic]
 odb::dbBox_create $region $region_left $spine_bottom $region_right $spine_top
 $region setRegionType EXCLUSIVE
@@ -361,11 +337,8 @@ foreach row [$block getRows] {
 }
 
 # Keep cells clear of the partitions
-# The region's rows are split out of rows that run along a partition's edge,
-# and one of them left a Metal1 rail over u_channel1's obstruction (a short
-# in sign-off, run top-route-5). Rows are trimmed to MACRO_KEEPOUT around
-# every partition once the region's rows exist.
-set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+# Rows are trimmed to MACRO_KEEPOUT around every partition once the region's
+# rows exist, so that no Metal1 rail runs over a partition's obstruction.
 dict for {index channel} $channels {
   set box [$channel getBBox]
   set keep_left [expr {[$box xMin] - $keepout}]
@@ -383,22 +356,22 @@ dict for {index channel} $channels {
 foreach inst $region_cells {
   $group addInst $inst
 }
-puts [format "floorplan: top logic region from %.2f to %.2f um with %d cells" \
-  [expr {$region_left / $um}] [expr {$region_right / $um}] [llength $region_cells]]
+set free [measure_utilization $::env(MACRO_KEEPOUT) [list [expr {$region_left / $um}] [expr {$spine_bottom / $um}] \
+  [expr {$region_right / $um}] [expr {$spine_top / $um}]]]
+puts [format "floorplan: top logic region from %.2f to %.2f um with %d cells, %.0f um2 of them with scan flops in %.0f um2 free, %.1f%%" \
+  [expr {$region_left / $um}] [expr {$region_right / $um}] [llength $region_cells] $region_area \
+  [dict get $free free_area] [expr {100.0 * $region_area / [dict get $free free_area]}]]
 
 # Place the pins by edge
 # NAND probes enter on the west edge above and below the PHY, the north
-# partitions' channels above, records and triggers leave on the east edge,
-# and APB, clock, reset and scan pins lie across the space between the
-# partitions. The east pins face lane 1's logic row only. Spread over the
-# whole spine, they pulled the port registers beside the SRAMs, where no row
-# lies, and global placement could not bring its overflow down.
+# partitions' channels above; records and triggers leave on the east edge
+# along the egress row band; APB pins lie at the north end of the channel
+# between the partitions and clock, reset and scan pins at its south end.
+# The east pins face the row band only: spread over the whole spine, they
+# pulled the port registers beside the SRAMs, where no row lies.
 set phy_box [$phy getBBox]
-set channel_left [expr {($margin_x + $channel_width - $gap) / $um}]
-set channel_right [expr {($east_x + $gap) / $um}]
-set sram_keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
-set east_bottom [expr {($spine_bottom + $sram_height + $sram_keepout) / $um}]
-set east_top [expr {($spine_top - $sram_height - $sram_keepout) / $um}]
+set channel_left [expr {($margin_x + $channel_width) / $um}]
+set channel_right [expr {$east_x / $um}]
 set sides [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -419,7 +392,7 @@ foreach bterm [$block getBTerms] {
 set regions [dict create \
   west_north [format "left:%.2f-%.2f" [expr {[$phy_box yMax] / $um}] [expr {$spine_top / $um}]] \
   west_south [format "left:%.2f-%.2f" [expr {$spine_bottom / $um}] [expr {[$phy_box yMin] / $um}]] \
-  east [format "right:%.2f-%.2f" $east_bottom $east_top] \
+  east [format "right:%.2f-%.2f" [expr {$band_bottom / $um}] [expr {$band_top / $um}]] \
   north [format "top:%.2f-%.2f" $channel_left $channel_right] \
   south [format "bottom:%.2f-%.2f" $channel_left $channel_right]]
 dict for {side names} $sides {
@@ -433,5 +406,30 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
+
+# Put each tie in the region when its load is there
+# Left out, the placer drove ties of the region's logic out of it, away
+# from their loads.
+set region_ties 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [$inst getGroup] ne "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load getInst] ne $inst } {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  if { $loads ne {} && [llength [lsearch -all -not -exact [lmap load $loads {$load getGroup}] $group]] == 0 } {
+    $group addInst $inst
+    incr region_ties
+  }
+}
+puts "floorplan: $region_ties ties join the top logic region with their loads"
 
 write_db $::env(STAGE_DIR)/2_floorplan.odb

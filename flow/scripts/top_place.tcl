@@ -174,29 +174,28 @@ dict for {clock count} $clock_chains {
   }
 }
 
-# Isolate the ports, then place
+# Isolate the ports, then place with the region taken down
+# The rows outside the top logic region are only the egress row band, the
+# strips beside the PHY and the channel, too few for the egress and port
+# logic that an exclusive region pushes out: held at the edge of the region,
+# or spread with the region's cells fixed, 600 to 1,000 of them found no
+# site within the legalizer's reach. The spine is placed as one, and the
+# region is gathered again from its box after legalization.
 buffer_ports
-global_placement -density $::env(PLACE_DENSITY) -overflow $::env(FIRST_OVERFLOW)
-
-# Place the top logic region again on its own
-# The cells outside the region, a few thousand at 3% of a core that the
-# partitions fill, make the placer diverge. Either it falls back to a
-# snapshot in which the region is still at about 30% overflow and clumped,
-# or it goes on with a quarter more wire. Those cells are held while the
-# region's cells are placed once more.
-set held {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" } {
-    continue
+set group [$block findGroup top_logic]
+set boundary [lindex [[$group getRegion] getBoundaries] 0]
+set region_box [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+set region_paths {}
+foreach inst [$group getInsts] {
+  if { [regexp {^([^/]+)/} [$inst getName] -> path] && $path ni $region_paths } {
+    lappend region_paths $path
   }
-  $inst setPlacementStatus FIRM
-  lappend held $inst
 }
-puts "place: [llength $held] cells outside the top logic region held for its second placement"
-global_placement -skip_initial_place -density $::env(REGION_DENSITY)
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+odb::dbRegion_destroy [$group getRegion]
+odb::dbGroup_destroy $group
+
+estimate_parasitics -placement
+global_placement -density $::env(PLACE_DENSITY) {*}$::env(PLACE_ARGS)
 
 # Fix the flops that an SRAM output drives beside their pins
 fix_capture_flops $::env(CAPTURE_REACH)
@@ -250,30 +249,14 @@ proc count_strays { paths } {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Legalize with the region released
-# The detailed placer does not legalize this exclusive region. It gave up on
-# cells with free sites beside them, and with no displacement limit it moved
-# 12,000 of them by about 100 um. The region has already shaped the global
-# placement, so its cells are legalized with the rest and gathered again
-# from where they lie.
-set group [$block findGroup top_logic]
-set region [$group getRegion]
-set boundary [lindex [$region getBoundaries] 0]
-set region_box [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
-set region_paths {}
-foreach inst [$group getInsts] {
-  if { [regexp {^([^/]+)/} [$inst getName] -> path] && $path ni $region_paths } {
-    lappend region_paths $path
-  }
-}
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
-
 # Allow long moves in legalization
 # Global placement diverges near its end and falls back to a snapshot at
 # about 20% overflow, which leaves some cells over the egress SRAMs. The
 # default search of 500 sites by 100 rows found no site for one of them.
-detailed_placement -max_displacement {1000 400}
+if { [catch { detailed_placement -max_displacement {1000 400} } message] } {
+  write_db $::env(STAGE_DIR)/3_place-failed.odb
+  error "place: legalization failed ($message); see 3_place-failed.odb"
+}
 
 # Repair setup with a margin, then legalize again
 foreach round {1 2} {

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parasitics.tcl
+source [file dirname [info script]]/corners.tcl
 set stage_dir $::env(STAGE_DIR)
 set step $::env(ROUTE_STEP)
 if { $step ni {global detailed} } {
@@ -42,18 +43,6 @@ set_false_path -setup -from [get_ports scan_en]
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
-# Report setup and hold at each corner, also into the report file
-proc report_corners { label report } {
-  set stream [open $report a]
-  foreach corner {slow fast} {
-    set line [format "%-14s %-4s setup WNS %7.3f TNS %9.2f   hold WNS %7.3f TNS %9.2f" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-}
 
 if { $step eq "global" } {
   set report $stage_dir/5_1_grt_timing.rpt
@@ -61,7 +50,12 @@ if { $step eq "global" } {
 
   # Put a diode beside every input of a hardened block and every gate it drives
   # The blocks' abstracts carry no antenna figures, so check_antennas can not
-  # see a long net that crosses their edge. The probe nets stay bare.
+  # see a long net that crosses their edge. The probe nets stay bare, and so
+  # do the clock nets, whose short branches to the blocks' clock pins the
+  # router's own antenna repair covers: a diode legalized far from a
+  # partition's clock pin put 3.6 ns of hold skew on its beat inputs. The
+  # partitions' inputs need none here, because the partition puts its own
+  # diode beside the first cell of each input, below the top's wiring.
   set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   set diode_pin {}
   foreach mterm [$diode getMTerms] {
@@ -77,12 +71,14 @@ if { $step eq "global" } {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [$net getName] in $untimed } {
+      if { $net eq "NULL" || [$net isSpecial] || [$net getName] in $untimed || [$net getSigType] eq "CLOCK" } {
         continue
       }
       set targets {}
       if { [$iterm isInputSignal] } {
-        lappend targets $iterm
+        if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } {
+          lappend targets $iterm
+        }
       } elseif { [$iterm isOutputSignal] } {
         foreach load [$net getITerms] {
           if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
@@ -101,7 +97,25 @@ if { $step eq "global" } {
     }
   }
   puts "route: $diodes diodes beside the hardened blocks' inputs and the gates they drive"
-  legalize
+
+  # Legalize the diodes alone, with every other cell held
+  # All four port windows meet in the middle of the spine. Legalized with
+  # the rest, the 3,282 diodes there moved cells up to 207 um and took the
+  # slow corner's setup on global routes from -1.0 to -8.3 ns.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match block_diode_* [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  if { [catch { legalize } message] } {
+    write_db $stage_dir/5_1_grt-failed.odb
+    error "route: the diodes could not be legalized ($message); see 5_1_grt-failed.odb"
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
 
   # Reserve room for pin access and detailed routing
@@ -121,7 +135,10 @@ if { $step eq "global" } {
   # Repair slew and capacitance on the routed lengths
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
-  legalize
+  if { [catch { legalize } message] } {
+    write_db $stage_dir/5_1_grt-failed.odb
+    error "route: the repair buffers could not be legalized ($message); see 5_1_grt-failed.odb"
+  }
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
 
   # Repair setup, then hold
@@ -130,7 +147,10 @@ if { $step eq "global" } {
     -max_passes $::env(SETUP_PASSES) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
   global_route -start_incremental
-  legalize
+  if { [catch { legalize } message] } {
+    write_db $stage_dir/5_1_grt-failed.odb
+    error "route: the timing repair's cells could not be legalized ($message); see 5_1_grt-failed.odb"
+  }
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
 
   # Protect the long nets with diodes
@@ -176,7 +196,11 @@ if { $step eq "global" } {
 if { ![grt::have_routes] } {
   error "route: 5_1_grt.odb holds no global routes"
 }
-set route_args [list -output_drc $stage_dir/5_2_route_drc.rpt -output_maze $stage_dir/5_2_maze.log -verbose 1]
+# Stop the router's iterations early
+# Past about 30 the count only stays where it is: channel-route-5's first try
+# reached one Metal5 short at the 33rd and held it through the 60th.
+set route_args [list -output_drc $stage_dir/5_2_route_drc.rpt -output_maze $stage_dir/5_2_maze.log -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 
 # Repair the antennas that the router left, then route again
@@ -203,9 +227,15 @@ foreach net [$block getNets] {
 set violations [drt::detailed_route_num_drvs]
 puts "route: $unrouted unrouted nets, $violations router violations, $antennas antenna violations"
 report_design_area
-if { $unrouted > 0 || $violations > 0 || $antennas > 0 } {
+if { $unrouted > 0 || $violations > $::env(ROUTE_VIOLATIONS_MAX) || $antennas > 0 } {
   write_db $stage_dir/5_2_route-failed.odb
   error "route: detailed routing is not clean; see 5_2_route_drc.rpt, 5_2_antennas.rpt and 5_2_route-failed.odb"
+}
+
+# Hand a few router violations to the ECO stage, which routes their nets
+# again in a session of its own and fails on any that is left
+if { $violations > 0 } {
+  puts "route: $violations router violations left for the ECO stage; see 5_2_route_drc.rpt"
 }
 
 restore_regions $regions
