@@ -82,6 +82,7 @@ CHANNEL_DRT_ENV = \
 # Timing fixes on the routed database
 CHANNEL_ECO_ENV = \
   REROUTE_REACH=20 \
+  SPLIT_BUFFER=sg13g2_buf_8 \
   SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
   FAST_LIBS="$(CHANNEL_FAST_LIBS)" \
   ROUTING_LAYERS="Metal2 Metal5" \

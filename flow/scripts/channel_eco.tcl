@@ -77,6 +77,57 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
+# Split the nets over the capacitance limit
+# Routed round the SRAMs, two nets of placement's buffers came to 340 and
+# 407 fF against the limit of 300 fF in channel-route-5's sign-off, with nine
+# slews over 2.5 ns behind them. A buffer takes the half of each such net's
+# loads that lies farthest from its driver.
+sta::with_output_to_variable ::cap_text { report_check_types -max_capacitance -violators }
+set split 0
+foreach line [split $::cap_text "\n"] {
+  if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq {} } {
+    continue
+  }
+  set driver [sta::sta_to_db_pin $pin]
+  set net [$driver getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  set names {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(SPLIT_BUFFER) -load_pins [get_pins $names] \
+    -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
+    -buffer_name eco_split_$split -net_name eco_split_${split}_net
+  incr split
+}
+puts "eco: $split nets over the capacitance limit split"
+
 # Legalize the new and resized cells around the others
 # Locked, the unchanged cells stay where their wires are. Only the cells that
 # repair added or resized can move, port registers among them.

@@ -416,6 +416,11 @@ proc worst_skew { rows } {
 }
 
 # Balance the PHY against the partitions with delay cells
+# The cells' output nets are marked as clock nets, so that the global route
+# stage puts no diode on them. With a delay cell ahead of the PHY's clock
+# pin, whose net was not so marked, global routing on channel-route-5's views
+# read -11.08 ns of setup and -5.74 ns of hold; that diode is the suspected
+# cause, not yet confirmed by a run.
 # Each round tries one cell of each kind in BALANCE_CELLS ahead of each
 # block's clock pin, the PHY's and every partition's, and keeps the one that
 # lowers the worst skew over both corners the most. A single cell for all
@@ -456,6 +461,11 @@ while { [worst_skew $rows] > $::env(MACRO_SKEW_LIMIT) / 2.0 && $balance_cells < 
   lassign $best worst pin cell target
   set name "clock_balance_${balance_cells}_"
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}net
+  foreach net [$block getNets] {
+    if { [string match "${name}net*" [$net getName]] } {
+      $net setSigType CLOCK
+    }
+  }
   incr balance_cells
   estimate_parasitics -placement
   set rows [measure_skew]
