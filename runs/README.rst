@@ -278,13 +278,13 @@ before the clock tree and routing, and read "not run".
    * - channel-route-5
      - partition
      - ad770e8, stages of the commit named in the README
-     - @CH_STAGE@
-     - @CH_WNS@
+     - GDS, views, full sign-off
+     - +0.109 after the ECO (extracted as sign-off reads it)
      - 0
-     - @CH_HOLD@
+     - +0.108 slow, +0.052 fast
      - 0
-     - @CH_DRC@
-     - @CH_CELLS@
+     - 0 router markers, 0 antennas; SIGNOFF PASS
+     - 29,043
      - channel-route-5.rst
    * - top-place-6
      - top

@@ -118,6 +118,19 @@ so the clock insertion and the port timing of the final partition may
 differ. Try 11 misses the global route stage's gate of -0.1 ns by 0.136 ns,
 so none of these tries was routed in detail.
 
+On the final views
+------------------
+
+The top was then taken from its floorplan to global routing on
+channel-route-5's final views, with the flow of commit 567b655. The clock
+tree stage read -0.423 ns before and +0.048 ns of fast hold after its
+repair, with a delay cell ahead of the PHY's clock pin (macro skew 0.460 ns).
+Global routing then read -11.078 ns of setup and -5.736 ns of hold at the
+slow corner, and the run was stopped there. The delay cell's output net was
+not marked as a clock net, so the stage's diode pass put a diode on the net
+into the PHY's clock pin; that is the suspected cause, and the balance
+cells' nets are now marked (commit 412ac05), but no run has checked it.
+
 Open
 ----
 
