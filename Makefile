@@ -1,6 +1,6 @@
 # Lifeline-PA build
 
-.PHONY: all ci model fourstate check-floorplan check-floorplan-channel utilization signoff phy-views
+.PHONY: all ci model fourstate check-floorplan check-floorplan-channel utilization signoff phy-views handoff handoff-channel handoff-top
 all: channel-place
 
 include flow/flow.mk
@@ -9,6 +9,8 @@ include flow/checks.mk
 include flow/physical_checks.mk
 -include flow/channel_back.mk
 -include flow/top_back.mk
+include flow/handoff.mk
+include flow/docs.mk
 -include flow/merge_bench.mk
 
 ci:

@@ -116,7 +116,14 @@ The PHY is placed R0 at the west end of the spine, centred on it, with its
 signal pins facing east and its keep-out against the west edge. No row lies
 within 20 um of it. The rows are trimmed rather than blocked, because the
 global placer counts a placement blockage against the top logic region as
-well.
+well. Before global routing, the keep-out's north, south and west strips are
+closed to the router on every signal layer, and its east strip on every layer
+but Metal3 and Metal5, the layers of the PHY's pins. Both run east to west, so
+a wire can cross the east strip only straight into a pin, and no other net
+passes through the keep-out (``make check-phy-keepout`` measures this on the
+final layout). The probe pins on the west edge lie above and below the
+keep-out, not in it: placed from the PHY's own edges, 112 of them had to run
+east along a closed 20 um strip, and global routing overflowed by 308.
 
 Each egress lane is a facing pair of 512x32 SRAMs spanning the spine. The
 upper macro is placed R0 against the top of the spine and the lower one MX
@@ -132,6 +139,16 @@ across the band.
 The channel between the partitions keeps rows between the partitions' 10 um
 keep-outs, which take the port buffers of the APB, clock, reset and scan pins
 at its ends. The edge margins stay routing space.
+
+The partition's 10 um margins beside its core are routing space of the top as
+well, so the channel is about 60 um wide for the router. The partition's own
+router also uses them near its ports and at its west edge, and
+``write_abstract_lef -bloat_occupied_layers`` blocks each layer over the box
+of all its shapes, which is the partition's whole width. The partition's
+abstract therefore blocks each layer over the core's width only, and every
+shape of the partition in the side margins on its own (927 shapes in
+channel-route-5). With the whole width blocked, 109 nets of the APB and its
+clock went round a partition at the top's global routing.
 
 The top logic region is an exclusive region, and the rows are cut at its
 edges. The rows outside it (the egress band, the channel and the strips beside
@@ -149,12 +166,12 @@ Pins are placed by edge as follows.
    * - Edge
      - Ports
      - Span (um)
-   * - West, above the PHY
+   * - West, above the PHY's keep-out
      - NAND probes of channels 0 and 2
-     - y = 1348.78 to 1447.74
-   * - West, below the PHY
+     - y = 1368.78 to 1447.74
+   * - West, below the PHY's keep-out
      - NAND probes of channels 1 and 3
-     - y = 842.94 to 948.78
+     - y = 842.94 to 928.78
    * - West, at the PHY
      - ``phy_vdda``, ``phy_vssa``
      - at the PHY's supply pins

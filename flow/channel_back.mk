@@ -213,7 +213,7 @@ channel_view = \
     | tee $(CHANNEL_DIR)/logs/channel_views_final_$(1).log
 
 $(CHANNEL_DIR)/views_final.stamp: $(CHANNEL_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV) $(CHANNEL_SLOW_LIBS) $(CHANNEL_TYP_LIBS) $(CHANNEL_FAST_LIBS)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/channel_views.tcl
+	@$(STAMP) $@ -s '$(CHANNEL_FINAL_VIEW_ENV) $(CHANNEL_SLOW_LIBS) $(CHANNEL_TYP_LIBS) $(CHANNEL_FAST_LIBS)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/views.tcl flow/scripts/channel_views.tcl
 
 $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel.lef $(CHANNEL_FINAL_VIEW_DIR)/lpa_channel_slow.lib &: $(CHANNEL_DIR)/views_final.stamp
 	$(call channel_view,slow,$(CHANNEL_SLOW_LIBS))

@@ -180,7 +180,7 @@ CHANNEL_VIEW_ENV = \
   VIEW_DIR=$(CHANNEL_DIR)/views
 
 $(CHANNEL_DIR)/views.stamp: $(CHANNEL_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ -s '$(CHANNEL_VIEW_ENV)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/channel_views.tcl
+	@$(STAMP) $@ -s '$(CHANNEL_VIEW_ENV)' $< $(CHANNEL_SDC) flow/scripts/parasitics.tcl flow/scripts/views.tcl flow/scripts/channel_views.tcl
 
 # The slow session writes the abstract as well
 $(CHANNEL_DIR)/views/lpa_channel.lef: $(CHANNEL_DIR)/views/lpa_channel_slow.lib

@@ -77,3 +77,29 @@ check-floorplan-top:
 	env $(TOP_ENV) $(TOP_CHECK_ENV) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_top_floorplan.tcl 2>&1 \
 	  | tee $(CHECK_DIR)/check_top_floorplan.log || status=1; \
 	exit $$status
+
+# PHY keep-out and routing over the PHY
+# The keep-out is typed here apart from the flow's settings. The database is
+# not a prerequisite, so that a missing one fails the check.
+PHY_KEEPOUT_DB ?= $(TOP_DIR)/6_final.odb
+PHY_KEEPOUT_ENV = \
+  CHECK_DB=$(PHY_KEEPOUT_DB) \
+  PHY_INSTANCE=u_phy \
+  PHY_MASTER=lpa_phy \
+  PHY_KEEPOUT=20 \
+  OFFENDERS_SHOWN=10
+
+.PHONY: check-phy-keepout check-phy-keepout-faults
+
+check-phy-keepout:
+	mkdir -p $(CHECK_DIR)
+	env $(PHY_KEEPOUT_ENV) $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_phy_keepout.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/check_phy_keepout.log
+
+# Every fault is planted in a copy of the same database, and the check must
+# also pass on an unchanged copy.
+check-phy-keepout-faults:
+	mkdir -p $(CHECK_DIR)
+	env $(PHY_KEEPOUT_ENV) FAULT_DB=$(PHY_KEEPOUT_DB) OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/phy_keepout_faults.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/phy_keepout_faults.log

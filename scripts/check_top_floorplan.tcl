@@ -411,7 +411,8 @@ item "port zones" {
 
 # Pins by edge
 # Each rule is {pattern edge span}. The span channel keeps a pin between
-# the partitions of its edge, and off-phy keeps it above or below the PHY.
+# the partitions of its edge, and off-phy keeps it above or below the PHY
+# and its keep-out.
 # Every signal port needs a rule, and supply ports are held only to the
 # rules that name them.
 proc pin_edge { box } {
@@ -493,8 +494,9 @@ item "pins" {
           break
         }
       } elseif { $span eq "off-phy" } {
-        if { $along > [$phy_box yMin] && $along < [$phy_box yMax] } {
-          dict lappend wrong [list $pattern "lie beside the PHY, not above or below it"] $name
+        set reach [expr {$phy_keepout * [$block getDbUnitsPerMicron]}]
+        if { $along > [$phy_box yMin] - $reach && $along < [$phy_box yMax] + $reach } {
+          dict lappend wrong [list $pattern "lie beside the PHY or in its keep-out, not above or below it"] $name
           break
         }
         dict incr sides [list $pattern [expr {$along >= [$phy_box yMax] ? "above" : "below"}]]

@@ -32,6 +32,7 @@ check channel-function signoff run signoff/lpa_channel.toml --only lock,design,b
 check top-function signoff run signoff/lpa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top -j "$THREADS"
 check fourstate make fourstate
 check merge-bench make merge-bench
+check port-slack-fault make port-slack-fault
 check time-difference tests/equiv/run.sh
 check corner-parasitics tests/parasitics/run.sh
 check phy-views make phy-views

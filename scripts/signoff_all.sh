@@ -55,8 +55,9 @@ each() {
 }
 
 declare -A commands=(
-  [partition]="make channel-final channel-gds channel-views THREADS=$THREADS"
+  [partition]="make channel-final channel-gds channel-views handoff-channel CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR THREADS=$THREADS"
   [top]="make top-final CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR THREADS=$THREADS"
+  [handoff]="make handoff CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR THREADS=$THREADS"
   [phy-views]="make phy-views"
   [fourstate]="make fourstate"
   [merge-bench]="make merge-bench"
@@ -68,19 +69,24 @@ declare -A commands=(
   [scan-sim]="make scan-sim CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR"
   [flat-timing]="make flat-timing CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR THREADS=4"
   [check-skew]="make check-skew CHANNEL_VIEW_DIR=$CHANNEL_VIEW_DIR THREADS=4"
+  [check-phy-keepout]="make check-phy-keepout"
+  [check-phy-keepout-faults]="make check-phy-keepout-faults"
 )
-steps=(partition top phy-views fourstate merge-bench lpa_channel lpa_top
-  check-floorplan check-tm2 check-phy-supply scan-sim flat-timing check-skew)
+steps=(partition top handoff phy-views fourstate merge-bench lpa_channel lpa_top
+  check-floorplan check-tm2 check-phy-supply scan-sim flat-timing check-skew
+  check-phy-keepout check-phy-keepout-faults)
 
 # Build the partition, then the top on its views beside the partition's
 # sign-off and the checks that need no layout
+# The top's sign-off reads the partition's views from the hand-off folder,
+# which make handoff writes once the top is final.
 if chain partition; then
   chain lpa_channel &
   each phy-views fourstate merge-bench &
   if chain top; then
-    chain lpa_top &
+    chain handoff lpa_top &
     each check-floorplan check-tm2 check-phy-supply flat-timing check-skew &
-    each scan-sim &
+    each scan-sim check-phy-keepout check-phy-keepout-faults &
   fi
 fi
 wait

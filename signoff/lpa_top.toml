@@ -22,11 +22,12 @@ lef = "views/lpa_phy.lef"
 lib = { slow = "views/lpa_phy_slow.lib", typical = "views/lpa_phy_typ.lib", fast = "views/lpa_phy_fast.lib" }
 model = ["tb/lpa_phy_model.sv"]
 
+# the partition as handed off (make handoff)
 [[macro]]
 name = "lpa_channel"
-lef = "build/lpa_channel/views_final/lpa_channel.lef"
-gds = "build/lpa_channel/6_final.gds"
-lib = { slow = "build/lpa_channel/views_final/lpa_channel_slow.lib", typical = "build/lpa_channel/views_final/lpa_channel_typ.lib", fast = "build/lpa_channel/views_final/lpa_channel_fast.lib" }
+lef = "build/handoff/lpa_channel/lpa_channel.lef"
+gds = "build/handoff/lpa_channel/lpa_channel.gds"
+lib = { slow = "build/handoff/lpa_channel/lpa_channel_slow.lib", typical = "build/handoff/lpa_channel/lpa_channel_typ.lib", fast = "build/handoff/lpa_channel/lpa_channel_fast.lib" }
 
 # the PHY's abstract is written by scripts/make_phy_lef.py (make phy-views)
 [[rebuilt]]

@@ -389,9 +389,13 @@ foreach bterm [$block getBTerms] {
   }
   dict lappend sides $side $name
 }
+# The probe pins stay outside the PHY's keep-out, whose strips the router
+# closes: inside it, 112 of them had to run 640 um east along a 20 um strip,
+# and global routing overflowed by 308 there.
+set phy_keepout $::env(PHY_KEEPOUT)
 set regions [dict create \
-  west_north [format "left:%.2f-%.2f" [expr {[$phy_box yMax] / $um}] [expr {$spine_top / $um}]] \
-  west_south [format "left:%.2f-%.2f" [expr {$spine_bottom / $um}] [expr {[$phy_box yMin] / $um}]] \
+  west_north [format "left:%.2f-%.2f" [expr {[$phy_box yMax] / $um + $phy_keepout}] [expr {$spine_top / $um}]] \
+  west_south [format "left:%.2f-%.2f" [expr {$spine_bottom / $um}] [expr {[$phy_box yMin] / $um - $phy_keepout}]] \
   east [format "right:%.2f-%.2f" [expr {$band_bottom / $um}] [expr {$band_top / $um}]] \
   north [format "top:%.2f-%.2f" $channel_left $channel_right] \
   south [format "bottom:%.2f-%.2f" $channel_left $channel_right]]

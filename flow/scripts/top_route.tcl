@@ -48,6 +48,82 @@ if { $step eq "global" } {
   set report $stage_dir/5_1_grt_timing.rpt
   file delete $report
 
+  # Close the PHY's keep-out to foreign wires
+  # The keep-out holds no row, but the router ran vias of nine nets up to
+  # 7.7 um into it beside repair buffers at its edge (first floorplan's final
+  # layout, make check-phy-keepout). Its north, south and west strips are
+  # closed on every routing layer. The east strip, which every PHY pin
+  # faces, stays open only on the layers of those pins, both horizontal, so
+  # that a wire can cross it only straight into a pin. The obstructions
+  # stay in the database for detailed routing and the ECO.
+  set phy {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $::env(PHY_MASTER) } {
+      lappend phy $inst
+    }
+  }
+  if { [llength $phy] != 1 } {
+    error "route: [llength $phy] instances of $::env(PHY_MASTER)"
+  }
+  set phy [lindex $phy 0]
+  set phy_box [$phy getBBox]
+  set keepout [expr {round($::env(PHY_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+  set pin_layers {}
+  foreach mterm [[$phy getMaster] getMTerms] {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if { $layer ne "NULL" && [$layer getName] ni $pin_layers } {
+          lappend pin_layers [$layer getName]
+        }
+      }
+    }
+    set box [[$phy findITerm [$mterm getName]] getBBox]
+    if { [$box xMax] != [$phy_box xMax] } {
+      error "route: PHY pin [$mterm getName] is not on the east face"
+    }
+  }
+  lassign [list [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]] x1 y1 x2 y2
+  set east [list $x2 $y1 [expr {$x2 + $keepout}] $y2]
+  set strips [list \
+    [list [expr {$x1 - $keepout}] $y1 $x1 $y2] \
+    [list [expr {$x1 - $keepout}] $y2 [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]] \
+    [list [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] $y1] \
+    $east]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        foreach strip $strips {
+          lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
+          if { [$box xMax] > $strip_x1 && [$box xMin] < $strip_x2 && [$box yMax] > $strip_y1 && [$box yMin] < $strip_y2
+               && ($strip ne $east || [[$box getTechLayer] getName] ni $pin_layers) } {
+            error "route: pin [$bterm getName] lies in a closed strip of the PHY's keep-out"
+          }
+        }
+      }
+    }
+  }
+  set closed 0
+  set tech [[ord::get_db] getTech]
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getName] eq "TopMetal2" } {
+      continue
+    }
+    foreach strip $strips {
+      if { $strip ne $east || [$layer getName] ni $pin_layers } {
+        odb::dbObstruction_create $block $layer {*}$strip
+        incr closed
+      }
+    }
+  }
+  puts "route: PHY keep-out closed by $closed obstructions, open to its pins on $pin_layers"
+
   # Put a diode beside every input of a hardened block and every gate it drives
   # The blocks' abstracts carry no antenna figures, so check_antennas can not
   # see a long net that crosses their edge. The probe nets stay bare, and so
