@@ -25,6 +25,58 @@ set_dont_use $::env(DONT_USE)
 set_dont_touch [get_nets $::env(UNTIMED_NETS)]
 set block [ord::get_db_block]
 
+# Each cell's master, by name
+proc cell_masters { } {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize the new and resized cells and their neighbours, the rest held
+# Cells within 10 um of a changed one may shift aside.
+proc legalize_changed { before } {
+  set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
+         || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach other $changed {
+      if { [$box xMax] > [$other xMin] - $reach && [$box xMin] < [$other xMax] + $reach
+           && [$box yMax] > [$other yMin] - $reach && [$box yMin] < [$other yMax] + $reach } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "route: legalizing [llength $changed] new or resized cells, [llength $held] cells held"
+  set status [catch { legalize } message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if { $status } {
+    error $message
+  }
+}
+
 # Take the top logic region down until the database is written
 # Repair and antenna repair legalize the cells that they add.
 set regions [release_regions]
@@ -209,25 +261,35 @@ if { $step eq "global" } {
   report_corners "global route" $report
 
   # Repair slew and capacitance on the routed lengths
+  set masters [cell_masters]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   global_route -start_incremental
-  if { [catch { legalize } message] } {
+  if { [catch { legalize_changed $masters } message] } {
     write_db $stage_dir/5_1_grt-failed.odb
     error "route: the repair buffers could not be legalized ($message); see 5_1_grt-failed.odb"
   }
   global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
 
-  # Repair setup, then hold
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(SETUP_PASSES) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  global_route -start_incremental
-  if { [catch { legalize } message] } {
-    write_db $stage_dir/5_1_grt-failed.odb
-    error "route: the timing repair's cells could not be legalized ($message); see 5_1_grt-failed.odb"
+  # Repair setup, then hold, in two rounds
+  # Repair times the nets that it changes on their placement estimates, and
+  # only the incremental route that follows gives them global routes. With
+  # one round and every cell legalized afresh, repair ended at +0.046 ns on
+  # its estimates and the merge's time rebuild read -0.623 ns once routed;
+  # the second round repairs on those routes.
+  foreach round {1 2} {
+    estimate_parasitics -global_routing
+    report_corners "repair round $round" $report
+    set masters [cell_masters]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+      -max_passes $::env(SETUP_PASSES) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    global_route -start_incremental
+    if { [catch { legalize_changed $masters } message] } {
+      write_db $stage_dir/5_1_grt-failed.odb
+      error "route: the timing repair's cells could not be legalized ($message); see 5_1_grt-failed.odb"
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
   }
-  global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
 
   # Protect the long nets with diodes
   repair_all_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS)
