@@ -89,6 +89,7 @@ TOP_DRT_ENV = \
 
 # Timing fixes on the routed database
 TOP_ECO_ENV = \
+  PHY_MASTER=lpa_phy \
   REROUTE_REACH=20 \
   ECO_NEIGHBOUR_UM=10 \
   ECO_MAX_MOVE_UM=20 \
@@ -192,6 +193,8 @@ $(TOP_DIR)/objects/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TOP_GDS_LEFS)
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # Stream the GDS, failing on a cell without layout or a LEF that KLayout missed
+# The routing obstructions that close the PHY's keep-out have no layer in
+# the stream and are left out with a warning each, the one warning allowed.
 # Only the blocks named in TOP_GDS_EMPTY may stay without layout. The
 # partition's own GDS then fills its cell; the PHY stays a black box.
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/objects/klayout.lyt $(CHANNEL_DIR)/6_final.gds
@@ -203,7 +206,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/objects/klayout.lyt $(
 	  -rd tech_file=$(TOP_DIR)/objects/klayout.lyt \
 	  -rd out_file=$(TOP_DIR)/6_final_unmerged.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/top_gds.log
-	! grep -E '^Warning|\[ERROR\]' $(TOP_DIR)/logs/top_gds.log
+	! grep -E '^Warning|\[ERROR\]' $(TOP_DIR)/logs/top_gds.log | grep -v "purpose 'BLK' - layer is ignored"
 	$(KLAYOUT) -b -rd top_gds=$(TOP_DIR)/6_final_unmerged.gds -rd block_gds=$(CHANNEL_DIR)/6_final.gds \
 	  -rd design=lpa_top -rd out_gds=$@ -r flow/scripts/top_merge_gds.py 2>&1 | tee -a $(TOP_DIR)/logs/top_gds.log
 	test -s $@

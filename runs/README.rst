@@ -297,6 +297,17 @@ before the clock tree and routing, and read "not run".
      - not run
      - 38,764 cells of the top's own logic after placement, 10,673 of them buffers (try 10)
      - top-place-6.rst
+   * - top-route-10
+     - top
+     - ad770e8, stages of the commit named in the README
+     - GDS, views, hand-off, full sign-off (second floorplan)
+     - +0.146 after the global route stage's repair; -0.803 after detailed routing; -1.006 after the ECO (flow extraction); -1.006 in sign-off
+     - -25.94 after the ECO
+     - +0.125 slow, +0.034 fast after the ECO
+     - 0
+     - 0 router markers, 0 antennas after the ECO; sign-off: 30 passed, slack and clocks open
+     - 45,083 cells without fill
+     - top-route-10.rst
 
 make signoff
 ------------

@@ -279,6 +279,38 @@ global_route -end_incremental -congestion_report_file $stage_dir/5_3_congestion_
 global_connect
 check_supplies
 
+# Open the keep-out's corners west of the PHY
+# The global route stage closes the keep-out's north and south strips from
+# the die edge. A probe pin 0.06 um below the south strip left its wire
+# within Metal3 spacing of that obstruction, six router markers that no
+# route could clear. The corners between the die edge and the PHY's west
+# edge hold only the die-edge margin and the probe pins' wires, so the
+# strips are cut back to the PHY's west edge.
+set phy {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PHY_MASTER) } {
+    lappend phy $inst
+  }
+}
+if { [llength $phy] != 1 } {
+  error "eco: [llength $phy] instances of $::env(PHY_MASTER)"
+}
+set phy_box [[lindex $phy 0] getBBox]
+set keepout [expr {round($::env(PHY_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+set trimmed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box xMin] == [$phy_box xMin] - $keepout && [$box xMax] == [$phy_box xMax] + $keepout
+       && ([$box yMin] == [$phy_box yMax] || [$box yMax] == [$phy_box yMin]) } {
+    set layer [$box getTechLayer]
+    lassign [list [$box yMin] [$box xMax] [$box yMax]] y1 x2 y2
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [$phy_box xMin] $y1 $x2 $y2
+    incr trimmed
+  }
+}
+puts "eco: $trimmed keep-out obstructions cut back to the PHY's west edge"
+
 # Route the changed nets
 # The router runs even when no net changed, so that the stage shows the
 # routed database reads back and routes clean.
