@@ -155,6 +155,10 @@ views and GDS from it:
     PASS  drc          3 of 3 items passed, 1661 s
     SIGNOFF FAIL lpa_top (not signed off): 30 passed; failed: clocks; open: slack; not applicable: frozen, record
 
+The pin's leaf net, of the gated clock
+``u_merge/g_queue[0].g_slot[0].slot_clk``, runs 874 um from its
+``sg13g2_buf_16`` at x = 2597 um, in the egress band, to the flop at
+x = 1724 um; the tree builder put that leaf buffer far from the slot's flops.
 The clock slew miss is now a pending row as well; ``signoff run --only
 clocks,slack`` then read both open. DRC and LVS pass on the top with the
 partition's GDS merged from the hand-off folder and the PHY as its committed
