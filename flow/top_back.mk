@@ -101,7 +101,11 @@ TOP_DRT_ENV = \
 # The ECO buffers weak drivers and sizes to the same 0.2 ns margin as the
 # global route stage. At 0.0 it left top-route-11 at -0.099 ns: a
 # sg13g2_nand3_1 on 55 fF that met setup when the stage began missed once
-# the stage's own changes were routed.
+# the stage's own changes were routed. A round times its changes on the
+# wires extracted before them, so the stage runs another round, from the
+# last one's extraction, while the extracted slack misses the goal, at most
+# TOP_ECO_ROUNDS in all.
+TOP_ECO_ROUNDS = 3
 TOP_ECO_ENV = \
   ESTIMATE_LAYER_CAPS="$(TOP_LAYER_CAPS)" \
   PHY_MASTER=lpa_phy \
@@ -111,7 +115,6 @@ TOP_ECO_ENV = \
   ECO_WEAK_HPWL_UM=100 \
   ECO_WEAK_CAP_FF=30 \
   ECO_WEAK_BUFFER=sg13g2_buf_4 \
-  ECO_WEAK_PASSES=4 \
   ROUTING_LAYERS="Metal2 TopMetal1" \
   LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
   ANTENNA_DIODE=sg13g2_antennanp \
@@ -120,7 +123,9 @@ TOP_ECO_ENV = \
   SETUP_MARGIN=0.2 \
   REPAIR_TNS=100 \
   SETUP_PASSES=10 \
-  HOLD_MARGIN=0.05
+  HOLD_MARGIN=0.05 \
+  ECO_SETUP_GOAL=0.01 \
+  ECO_HOLD_GOAL=0.01
 
 # Fill and final checks
 TOP_FINAL_ENV = \
@@ -188,11 +193,19 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
 	$(call top_back_stage,top_route,top_route,ROUTE_STEP=detailed $(TOP_DRT_ENV))
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_ECO_ENV)' $< $(TOP_SDC) \
+	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_ECO_ENV) rounds $(TOP_ECO_ROUNDS)' $< $(TOP_SDC) \
 	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/calibration.tcl flow/scripts/weak_drivers.tcl flow/scripts/routing.tcl flow/scripts/top_eco.tcl
 
+# Each round writes 5_3_eco_N.odb, .spef and _verdict.txt, and copies its
+# database and extraction to 5_3_eco.odb and .spef.
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
-	$(call top_back_stage,top_eco,top_eco,$(TOP_ECO_ENV))
+	rm -f $(TOP_DIR)/5_3_*
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  $(call top_back_stage,top_eco,top_eco_$$round,ECO_ROUND=$$round $(TOP_ECO_ENV)) || exit 1; \
+	  grep -qx meets $(TOP_DIR)/5_3_eco_$${round}_verdict.txt && break; \
+	  true; \
+	done
+	test -s $@
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(TOP_ENV) $(TOP_BACK_ENV) $(TOP_FINAL_ENV)' $< $(TOP_SDC) \

@@ -8,15 +8,7 @@ set report $stage_dir/4_cts_timing.rpt
 file delete $report
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/3_stitch.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+load_corners $stage_dir/3_stitch.odb 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 
@@ -24,8 +16,7 @@ set_dont_use $::env(DONT_USE)
 # Function mode holds scan_en at 0, which leaves the shift paths (Q to SCD)
 # without hold repair. Freed, it needs an arrival, and since it switches
 # only between shift and capture it is given one clear of both clock edges.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+free_scan_enable 0
 
 
 # Build the tree
@@ -49,8 +40,7 @@ detailed_placement
 # pin at the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+free_scan_enable 0
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

@@ -9,15 +9,7 @@ set report $stage_dir/5_3_eco_timing.rpt
 file delete $report
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/5_2_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+load_corners $stage_dir/5_2_route.odb 1
 
 # Read the wires that the routing stage extracted
 # Extracting here, before the ECO's own routing, would drop the router's
@@ -32,29 +24,14 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # Free the scan enable, as at the clock tree
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-# Sign-off holds scan_en constant in each mode, so no setup path starts at
-# it: freed for the hold repair of the shift paths, it stays out of setup
-# repair, where its tree to every scan flop read -0.785 ns at the slow
-# corner and held the partition's ECO at its enable pins.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 
 # Route signals up to Metal5, with the global route adjustments
-lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
+set_stage_routing_layers
 
 # Count what the routed design misses
 report_corners "routed" $report
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) \
-  -group_path_count 100000 -endpoint_path_count 1]]
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 \
-  -group_path_count 100000 -endpoint_path_count 1]]
-puts "eco: $setup_misses endpoints below the setup margin of $::env(SETUP_MARGIN) ns, $hold_misses below 0 ns of hold"
+lassign [count_eco_misses $::env(SETUP_MARGIN)] setup_misses hold_misses
 if { $setup_misses == 0 && $hold_misses == 0 } {
   puts "eco: nothing to fix, the routed database is kept as it is"
   write_db $stage_dir/5_3_eco.odb

@@ -10,22 +10,13 @@ if { $step ni {global detailed} } {
 }
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+load_corners $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb 1
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 
 # Free the scan enable, as at the clock tree
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+free_scan_enable 0
 
 # Route signals up to Metal5
 # TopMetal1 carries the partition's supply pins, so signals stop at Metal5.

@@ -601,3 +601,25 @@ proc fix_capture_flops { reach_um } {
     [llength [lsort -unique -index 2 $captures]] [expr {double($farthest) / $dbu}]]
   return $fixed
 }
+
+# Free the scan enable from the mode's case analysis
+# Function mode holds scan_en at 0, which leaves the shift paths without
+# hold repair. Freed, it needs an arrival, and since it switches only
+# between shift and capture it is given one clear of both clock edges,
+# SCAN_ENABLE_DELAY after the registers' mean clock arrival. With no_setup,
+# no setup path starts at it: sign-off holds scan_en constant in each mode,
+# and at the slow corner its tree to every scan flop read -0.785 ns and
+# held the partition's ECO at its enable pins.
+proc free_scan_enable { no_setup } {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
+  if { $no_setup } {
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}
+
+# The centre of an object's box (a pin, an instance), in database units
+proc box_centre { object } {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

@@ -88,3 +88,24 @@ proc clear_violations { report } {
     [llength $blockages] blockages beside supply shorts"
   return $blockages
 }
+
+# Route signals and clocks between the two ROUTING_LAYERS, and give global
+# routing the LAYER_ADJUSTMENTS (layer, share of its tracks held back)
+proc set_stage_routing_layers { } {
+  lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+  foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Count the endpoints below the setup margin and below zero hold
+# Prints the counts and returns them as a list, setup first.
+proc count_eco_misses { setup_margin } {
+  set setup [llength [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  set hold [llength [find_timing_paths -path_delay min -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  puts "eco: $setup endpoints below the setup margin of $setup_margin ns, $hold below 0 ns of hold"
+  return [list $setup $hold]
+}

@@ -9,15 +9,7 @@ set skew_report $stage_dir/4_cts_skew.rpt
 file delete $report $skew_report
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/3_stitch.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+load_corners $stage_dir/3_stitch.odb 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 set_dont_touch [get_nets $::env(UNTIMED_NETS)]
@@ -28,13 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Function mode holds scan_en at 0, which leaves the shift paths (Q to SI)
 # without hold repair. Freed, it needs an arrival, and since it switches
 # only between shift and capture it is given one clear of both clock edges.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-# Sign-off holds scan_en constant in each mode, so no setup path starts at
-# it: freed for the hold repair of the shift paths, it stays out of setup
-# repair, where its tree to every scan flop read -0.785 ns at the slow
-# corner and held the partition's ECO at its enable pins.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 
 
 # Find the spine between the north and the south partitions
@@ -97,8 +83,7 @@ set gated_nets {}
 set clock_pins {}
 set sum_x {}
 foreach iterm [$clock_net getITerms] {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [lindex [box_centre $iterm] 0]
   set zone [zone_of $x]
   dict lappend sinks $zone $iterm
   dict set sum_x $zone [expr {[dict exists $sum_x $zone] ? [dict get $sum_x $zone] + $x : $x}]
@@ -312,8 +297,7 @@ proc split_clock_fanout { limit } {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
       } elseif { [$iterm isInputSignal] } {
-        set box [$iterm getBBox]
-        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        lappend loads [list {*}[box_centre $iterm] $iterm]
       }
     }
     if { [llength $loads] <= $limit || $driver eq {} } {
@@ -362,18 +346,14 @@ proc split_far_sinks { reach_um limit } {
     if { $driver eq {} || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] } {
       continue
     }
-    set box [$driver getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [box_centre $driver] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
       set load_master [[$iterm getInst] getMaster]
       if { ![$iterm isInputSignal] || [$load_master isBlock] || ![$load_master isSequential] } {
         continue
       }
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [box_centre $iterm] x y
       if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
         lappend far [list $x $y $iterm]
       }
@@ -398,9 +378,7 @@ legalize_added $placed_cells
 # pin at the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 estimate_parasitics -placement
 report_corners "tree" $report
 

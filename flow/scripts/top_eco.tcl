@@ -8,18 +8,32 @@ source [file dirname [info script]]/weak_drivers.tcl
 source [file dirname [info script]]/routing.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/5_3_eco_timing.rpt
-file delete $report
 
-# Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
+# Each round of the ECO starts from the last one's routed database and its
+# extraction, the first from the routing stage's. The changes of a round
+# are timed on the wires extracted before them, since the router's patches
+# must be kept until the database is written: nets that a round buffers
+# keep their old wires until routed. The next round sees them as routed.
+set round $::env(ECO_ROUND)
+if { ![string is integer -strict $round] || $round < 1 } {
+  error "eco: ECO_ROUND is $round, not a round number"
+}
+if { $round == 1 } {
+  set from 5_2_route
+  file delete $report
+} else {
+  set from 5_3_eco_[expr {$round - 1}]
+}
+set to 5_3_eco_$round
+foreach file [list $from.odb $from.spef ${from}_drc.rpt] {
+  if { ![file isfile $stage_dir/$file] } {
+    error "eco: round $round has no $stage_dir/$file to start from"
   }
 }
-read_db $stage_dir/5_2_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+puts "eco: round $round, from $from"
+
+# Load the slow and the fast corner
+load_corners $stage_dir/$from.odb 1
 calibrate_layer_caps $::env(PLATFORM_DIR)/setRC.tcl $::env(ESTIMATE_LAYER_CAPS) {slow slow fast fast}
 
 # Read the wires that the routing stage extracted
@@ -28,7 +42,7 @@ calibrate_layer_caps $::env(PLATFORM_DIR)/setRC.tcl $::env(ESTIMATE_LAYER_CAPS) 
 # reads them with sign-off's capacitance factor. The parasitics
 # come ahead of the SDC, whose port budgets count from the registers' mean
 # clock arrival.
-read_corner_spefs $stage_dir/5_2_route.spef {slow fast} $stage_dir/objects_eco
+read_corner_spefs $stage_dir/$from.spef {slow fast} $stage_dir/objects_eco
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
@@ -36,29 +50,14 @@ set_dont_touch [get_nets $::env(UNTIMED_NETS)]
 set block [ord::get_db_block]
 
 # Free the scan enable, as at the clock tree
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-# Sign-off holds scan_en constant in each mode, so no setup path starts at
-# it: freed for the hold repair of the shift paths, it stays out of setup
-# repair, where its tree to every scan flop read -0.785 ns at the slow
-# corner and held the partition's ECO at its enable pins.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 
 # Route signals up to TopMetal1, with the global route adjustments
-lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
+set_stage_routing_layers
 
 # Count what the routed design misses
-report_corners "routed" $report
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) \
-  -group_path_count 100000 -endpoint_path_count 1]]
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 \
-  -group_path_count 100000 -endpoint_path_count 1]]
-puts "eco: $setup_misses endpoints below the setup margin of $::env(SETUP_MARGIN) ns, $hold_misses below 0 ns of hold"
+report_corners "routed $round" $report
+lassign [count_eco_misses $::env(SETUP_MARGIN)] setup_misses hold_misses
 
 # Note each cell's master and placement status
 set statuses {}
@@ -73,21 +72,11 @@ global_route -start_incremental
 # buffer trees from the global routes, which stop repair (RSZ-0074) or crash
 # it on nets whose route misses a pin once detailed routing has moved pins.
 set regions [release_regions]
-# The weak drivers are buffered in passes until one adds none, at most
-# ECO_WEAK_PASSES: each pass reads only the worst path to each endpoint, and
-# the next path to the same endpoint shows once the first is buffered. In
-# one pass top-route-11's ECO buffered the worst path to
-# u_merge/ahead_of_next_q[11] and left a sg13g2_nand3_1 on 56 fF in the
-# next, which then missed by 0.102 ns.
-set weak 0
-for {set pass 1} {$pass <= $::env(ECO_WEAK_PASSES)} {incr pass} {
-  set added [buffer_weak_drivers $::env(SETUP_MARGIN) $::env(ECO_WEAK_HPWL_UM) $::env(ECO_WEAK_CAP_FF) \
-    $::env(ECO_WEAK_BUFFER) eco_weak_$pass 0]
-  incr weak $added
-  if { $added == 0 } {
-    break
-  }
-}
+# The weak drivers are found by the slack at their outputs, all in one
+# call: the path reading found only the worst path to each endpoint, and
+# asked again it read the nets already buffered as slower than before.
+set weak [buffer_weak_drivers $::env(SETUP_MARGIN) $::env(ECO_WEAK_HPWL_UM) $::env(ECO_WEAK_CAP_FF) \
+  $::env(ECO_WEAK_BUFFER) eco${round}_weak 0 pins]
 puts "eco: $weak buffers ahead of long nets of single-strength gates"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_passes $::env(SETUP_PASSES) -skip_buffering -skip_buffer_removal -verbose
@@ -212,7 +201,7 @@ dict for {name entry} $after {
   incr cleared
 }
 puts "eco: $cleared nets changed and cleared for routing"
-global_route -end_incremental -congestion_report_file $stage_dir/5_3_congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/${to}_congestion.rpt
 global_connect
 check_supplies
 
@@ -251,8 +240,8 @@ puts "eco: $trimmed keep-out obstructions cut back to the PHY's west edge"
 # Route the changed nets
 # The router runs even when no net changed, so that the stage shows the
 # routed database reads back and routes clean.
-set blockages [clear_violations $stage_dir/5_2_route_drc.rpt]
-set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1]
+set blockages [clear_violations $stage_dir/${from}_drc.rpt]
+set route_args [list -output_drc $stage_dir/${to}_drc.rpt -output_maze $stage_dir/${to}_maze.log -verbose 1]
 detailed_route {*}$route_args
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
@@ -265,27 +254,49 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   repair_all_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
-set antennas [check_antennas -report_file $stage_dir/5_3_antennas.rpt]
+set antennas [check_antennas -report_file $stage_dir/${to}_antennas.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations, $antennas antenna violations"
 if { $violations > 0 || $antennas > 0 } {
   restore_regions $regions
-  write_db $stage_dir/5_3_eco-failed.odb
-  error "eco: routing is not clean; see 5_3_eco_drc.rpt, 5_3_antennas.rpt and 5_3_eco-failed.odb"
+  write_db $stage_dir/${to}-failed.odb
+  error "eco: routing is not clean; see ${to}_drc.rpt, ${to}_antennas.rpt and ${to}-failed.odb"
 }
 
 # Write the database before extraction, which drops the router's patches
 restore_regions $regions
-write_db $stage_dir/5_3_eco.odb
+write_db $stage_dir/$to.odb
 
 # Report the repaired timing
 # The platform's rules have one process corner, which each corner reads
 # with sign-off's capacitance factor.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/5_3_eco.spef
-read_corner_spefs $stage_dir/5_3_eco.spef {slow fast} $stage_dir/objects_eco
-report_corners "eco" $report
+write_spef $stage_dir/$to.spef
+read_corner_spefs $stage_dir/$to.spef {slow fast} $stage_dir/objects_eco
+report_corners "eco $round" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 report_design_area
+
+# Judge the round against the ECO's goal and pass its result on
+# The goal is a little over zero, so that the final stage and sign-off,
+# which read the same extraction, land inside the limits. The round's
+# database becomes the stage's result, 5_3_eco.odb, whether or not it
+# meets the goal; the make rule runs another round while it misses.
+set setup_slack [sta::worst_slack -max -corner slow]
+set hold_slack [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+foreach {name file} [list odb $to.odb spef $to.spef drc ${to}_drc.rpt antennas ${to}_antennas.rpt] {
+  set target [dict get {odb 5_3_eco.odb spef 5_3_eco.spef drc 5_3_eco_drc.rpt antennas 5_3_antennas.rpt} $name]
+  file copy -force $stage_dir/$file $stage_dir/$target
+}
+set verdict [expr {$setup_slack >= $::env(ECO_SETUP_GOAL) && $hold_slack >= $::env(ECO_HOLD_GOAL) ? "meets" : "misses"}]
+set line [format "eco: round %d %s the goal: setup %.3f ns at the slow corner (goal %.3f), hold %.3f ns (goal %.3f)" \
+  $round $verdict $setup_slack $::env(ECO_SETUP_GOAL) $hold_slack $::env(ECO_HOLD_GOAL)]
+puts $line
+set stream [open $report a]
+puts $stream $line
+close $stream
+set stream [open $stage_dir/${to}_verdict.txt w]
+puts $stream $verdict
+close $stream

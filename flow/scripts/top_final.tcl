@@ -8,14 +8,7 @@ set report $stage_dir/6_final_timing.rpt
 file delete $report
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/5_3_eco.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+load_corners $stage_dir/5_3_eco.odb 0
 set block [ord::get_db_block]
 
 # Fill the rows
@@ -92,9 +85,7 @@ write_sdc -no_timestamp $stage_dir/6_final.sdc
 report_corners "function" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 report_corners "scan free" $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 

@@ -12,15 +12,7 @@ if { $step ni {global detailed} } {
 }
 
 # Load the slow and the fast corner
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-scale_estimate_rc $::env(PLATFORM_DIR)/setRC.tcl {slow slow fast fast}
+load_corners $stage_dir/[dict get {global 4_cts detailed 5_1_grt} $step].odb 1
 calibrate_layer_caps $::env(PLATFORM_DIR)/setRC.tcl $::env(ESTIMATE_LAYER_CAPS) {slow slow fast fast}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -85,13 +77,7 @@ proc legalize_changed { before } {
 set regions [release_regions]
 
 # Free the scan enable, as at the clock tree
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] $::env(SCAN_ENABLE_DELAY) [get_ports scan_en]
-# Sign-off holds scan_en constant in each mode, so no setup path starts at
-# it: freed for the hold repair of the shift paths, it stays out of setup
-# repair, where its tree to every scan flop read -0.785 ns at the slow
-# corner and held the partition's ECO at its enable pins.
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable 1
 
 # Route signals up to TopMetal1
 # TopMetal2 carries the core grid and the PHY's supply straps.
