@@ -14,23 +14,23 @@ set report $stage_dir/5_3_eco_timing.rpt
 # are timed on the wires extracted before them, since the router's patches
 # must be kept until the database is written: nets that a round buffers
 # keep their old wires until routed. The next round sees them as routed.
-set round $::env(ECO_ROUND)
-if { ![string is integer -strict $round] || $round < 1 } {
-  error "eco: ECO_ROUND is $round, not a round number"
+set eco_round $::env(ECO_ROUND)
+if { ![string is integer -strict $eco_round] || $eco_round < 1 } {
+  error "eco: ECO_ROUND is $eco_round, not a round number"
 }
-if { $round == 1 } {
+if { $eco_round == 1 } {
   set from 5_2_route
   file delete $report
 } else {
-  set from 5_3_eco_[expr {$round - 1}]
+  set from 5_3_eco_[expr {$eco_round - 1}]
 }
-set to 5_3_eco_$round
+set to 5_3_eco_$eco_round
 foreach file [list $from.odb $from.spef ${from}_drc.rpt] {
   if { ![file isfile $stage_dir/$file] } {
-    error "eco: round $round has no $stage_dir/$file to start from"
+    error "eco: round $eco_round has no $stage_dir/$file to start from"
   }
 }
-puts "eco: round $round, from $from"
+puts "eco: round $eco_round, from $from"
 
 # Load the slow and the fast corner
 load_corners $stage_dir/$from.odb 1
@@ -56,7 +56,7 @@ free_scan_enable 1
 set_stage_routing_layers
 
 # Count what the routed design misses
-report_corners "routed $round" $report
+report_corners "routed $eco_round" $report
 lassign [count_eco_misses $::env(SETUP_MARGIN)] setup_misses hold_misses
 
 # Note each cell's master and placement status
@@ -76,7 +76,7 @@ set regions [release_regions]
 # call: the path reading found only the worst path to each endpoint, and
 # asked again it read the nets already buffered as slower than before.
 set weak [buffer_weak_drivers $::env(SETUP_MARGIN) $::env(ECO_WEAK_HPWL_UM) $::env(ECO_WEAK_CAP_FF) \
-  $::env(ECO_WEAK_BUFFER) eco${round}_weak 0 pins]
+  $::env(ECO_WEAK_BUFFER) eco${eco_round}_weak 0 pins]
 puts "eco: $weak buffers ahead of long nets of single-strength gates"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_passes $::env(SETUP_PASSES) -skip_buffering -skip_buffer_removal -verbose
@@ -246,11 +246,11 @@ detailed_route {*}$route_args
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUNDS)} {incr antenna_round} {
   if { [check_antennas] == 0 } {
     break
   }
-  puts "eco: antenna repair, round $round"
+  puts "eco: antenna repair, round $antenna_round"
   repair_all_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
@@ -274,7 +274,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$to.spef
 read_corner_spefs $stage_dir/$to.spef {slow fast} $stage_dir/objects_eco
-report_corners "eco $round" $report
+report_corners "eco $eco_round" $report
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report
 report_design_area
@@ -292,7 +292,7 @@ foreach {name file} [list odb $to.odb spef $to.spef drc ${to}_drc.rpt antennas $
 }
 set verdict [expr {$setup_slack >= $::env(ECO_SETUP_GOAL) && $hold_slack >= $::env(ECO_HOLD_GOAL) ? "meets" : "misses"}]
 set line [format "eco: round %d %s the goal: setup %.3f ns at the slow corner (goal %.3f), hold %.3f ns (goal %.3f)" \
-  $round $verdict $setup_slack $::env(ECO_SETUP_GOAL) $hold_slack $::env(ECO_HOLD_GOAL)]
+  $eco_round $verdict $setup_slack $::env(ECO_SETUP_GOAL) $hold_slack $::env(ECO_HOLD_GOAL)]
 puts $line
 set stream [open $report a]
 puts $stream $line
