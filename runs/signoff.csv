@@ -22,11 +22,11 @@ lpa_top,core_area_um2,8.0421e+06
 lpa_top,die_area_um2,8.2961e+06
 lpa_top,excepted_endpoints,10388
 lpa_top,exceptions,20
-lpa_top,hold_slack_ns,0.039161
+lpa_top,hold_slack_ns,0.03817
 lpa_top,max_delays_ns,68.5
 lpa_top,period_ns,8.5
 lpa_top,power_mw,251.275
-lpa_top,setup_slack_ns,-0.089622
+lpa_top,setup_slack_ns,0.113383
 lpa_top,synth_cells,27190
 lpa_top,timed_endpoints,33013
 lpa_top,wire_length_um,4.484e+06
