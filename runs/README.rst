@@ -319,6 +319,17 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas after the ECO
      - 42,221 cells without fill
      - top-route-11.rst
+   * - top-route-12
+     - top
+     - ad770e8, top-route-11's routed database, ECO and final stages of 17e9e7e
+     - GDS, sign-off (second floorplan)
+     - -0.329 after detailed routing (top-route-11's); +0.113 after one ECO round (flow extraction); +0.113 in sign-off
+     - 0 after the ECO
+     - +0.129 slow, +0.038 fast after the ECO
+     - 0
+     - 0 router markers, 0 antennas after the ECO; sign-off: every check passed but slack, which failed only on the pending row of top-route-11's miss and passed with the row removed
+     - 42,299 cells without fill
+     - top-route-12.rst
 
 make signoff
 ------------

@@ -196,7 +196,9 @@ change to the stage:
        resized cells)
      - -0.099 ns (TNS -0.10), hold +0.113 ns slow and +0.046 ns fast: a
        ``sg13g2_nand3_1`` on 55 fF (``u_merge/_23644_``, 0.84 ns) on a path
-       to ``u_merge/ahead_of_next_q[11]`` that met setup when the stage began
+       to ``u_merge/ahead_of_next_q[11]`` (read as meeting setup when the
+       stage began; top-route-12 found it 0.090 ns short on the routed
+       database)
    * - b
      - setup margin 0.2 ns, as in global routing (41 buffers, 61 resized)
      - -0.102 ns (TNS -0.10), hold +0.105 and +0.038 ns: the same gate
@@ -297,6 +299,9 @@ What was tried and not kept
   misses once the stage's own changes are legalized and routed, which no
   pass sees. The change was not kept, and the flow of commit 0c48978 made
   every figure here.
+  That guess was wrong: top-route-12 read the path already 0.090 ns short
+  on this run's routed database, behind a worse path to the same endpoint,
+  and found the cause in the passes (see top-route-12).
 
 What failed or went unchecked
 -----------------------------
