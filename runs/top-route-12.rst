@@ -140,6 +140,7 @@ Own checks on this layout
     flat: 4 passed, 0 failed
     skew: slow corner, worst 0.090 ns against a limit of 0.600 ns
     skew: fast corner, worst 0.492 ns against a limit of 0.600 ns
+    scan: 21 passed, 0 failed (lpa_top, 24,283 scan flops, the partitions' netlists in place)
 
 What failed or went unchecked
 -----------------------------
@@ -151,5 +152,5 @@ What failed or went unchecked
   The full sign-off's record check, run after the two were renewed, passed
   (18 of 18 figures within 2%): cell area 855,300 um2, wire length
   4,483,800 um, power 251.27 mW.
-- The TopMetal2 spacing, PHY supply and floorplan checks and scan shift were
-  not run on this layout.
+- The TopMetal2 spacing, PHY supply and floorplan checks were not run on
+  this layout.
