@@ -125,5 +125,5 @@ says = "out of order"
 name = "top_floorplan_channel_wide"
 build = "env FAULT=channel_wide FAULT_DB=build/lpa_top/3_place.odb openroad -exit -no_init -no_splash tests/cases/top_floorplan_faults.tcl"
 needs = ["build/lpa_top/3_place.odb", "build/lpa_top/2_floorplan.odb"]
-command = "make check-floorplan-top"
+command = "make check-floorplan-top CHANNEL_VIEW_DIR=build/lpa_channel/views_final"
 says = "FAIL north channel is wider than 40 um"
