@@ -10,21 +10,22 @@ copies (Lifeline-PA specification, section Floorplan and power). It runs at
 clocked by ``apb_clk``. You place it as one macro and connect its signal pins,
 its core supply and the PHY's analog supply.
 
-The top's figures below come from run top-route-11, and the partition's from
-run channel-route-5. What the ports and registers do is given in the
-Lifeline-PA interface.
+The top's figures below come from run top-route-13, and the partition's from
+run channel-route-6, the two levels that ``make signoff`` built from a clean
+checkout of commit 373ead7 (channel-route-6 gives every figure of
+channel-route-5, the partition's earlier run). What the ports and registers
+do is given in the Lifeline-PA interface.
 
-The top is not signed off. Its sign-off on top-route-11 passed 30 checks,
-among them DRC, LVS, routing, antenna, the electrical limits, power, IR drop
-and the die area goal. Hold is met in both modes at every corner (+0.039 ns at
-the fast corner). Setup is met in shift mode at every corner and in function
-mode at the typical and fast corners. At the slow corner function-mode setup
-misses by 0.090 ns on 1 of 11,309 endpoints, in the merge's comparisons
-(``u_merge/g_queue[3].g_slot[1].from_above`` to
-``u_merge/ahead_of_next_q[11]``), and ``make flat-timing`` misses on the same
-endpoint by the same amount. The clock check failed only because a pending
-entry for an earlier slew miss had nothing left to cover. The worst clock
-pin's slew is 107.02 ps at the typical corner, against a limit of 150 ps.
+The partition's ``signoff run`` reads SIGNOFF PASS in that run, and
+``make flat-timing`` passes across both levels in both modes at both
+corners. Setup is met at the slow corner by 0.113 ns in the top and 0.109 ns
+in the partition, and hold at the fast corner by 0.038 ns and 0.052 ns. The
+top's ``signoff run``, which reads the partition's views and GDS from the
+hand-off folder, passed every check in that run but one planted fault of its
+own configuration, which failed before its fault was planted; run again on
+the same build with that entry fixed (commit 593faf1), it reads SIGNOFF PASS (33 checks).
+The design is not signed off until one ``make signoff`` passes at both
+levels.
 
 Hand-off folder
 ---------------
@@ -74,7 +75,7 @@ Signal pins on the west and east edges lie on the horizontal layers Metal3 and
 Metal5, and those on the north and south edges on the vertical layers Metal2
 and Metal4.
 
-.. list-table:: Pins of ``lpa_top`` by edge, run top-route-11
+.. list-table:: Pins of ``lpa_top`` by edge, run top-route-13
    :header-rows: 1
 
    * - Edge
@@ -117,7 +118,7 @@ have no timing arcs and no budget.
 
 Each partition is 1750 x 819 um, with its signal pins on Metal2 and Metal4 in
 a window on its south edge from 1400 to 1735 um from its west edge (run
-channel-route-5). In the top, ``u_channel0`` is placed R0 in the north-west,
+channel-route-6). In the top, ``u_channel0`` is placed R0 in the north-west,
 ``u_channel1`` MX in the south-west, ``u_channel2`` MY in the north-east and
 ``u_channel3`` R180 in the south-east, so that every window faces the spine
 beside the channel between the west and east copies.
@@ -155,13 +156,13 @@ Each strap ends in a supply pin at the die edge, on TopMetal2 and as wide as
 the strap, so you feed the grid from both the west and the east edge. The
 straps that cross the PHY's rows start east of its keep-out and are fed from
 the east edge only. ``VDD`` and ``VSS`` have 68 feed pins each (run
-top-route-11). Where your TopMetal2 meets them, keep to the kit's TM2.bR,
+top-route-13). Where your TopMetal2 meets them, keep to the kit's TM2.bR,
 which asks for 5 um between lines wider than 5 um that run side by side for
 more than 50 um.
 
 Sign-off's power analysis runs at the typical corner (1.2 V) with the
 activity of the sign-off testbench's sustained workload (40.0 us). The top's
-analysis (251.3 mW, run top-route-11) counts each partition with the 40.89 mW
+analysis (251.3 mW, run top-route-13) counts each partition with the 40.89 mW
 of the partition's own analysis and the PHY with the 48.0 mW of its view.
 Because the PHY's power is only what its view states, sign-off gives the total
 and the IR drop as estimates. The PHY's share is drawn from ``phy_vdda``, not
@@ -177,19 +178,19 @@ from the core rails, and is left out below.
    * - top's own cells and SRAMs, without the PHY and the partitions
      - 39.7
      - 33.1
-     - top-route-11
+     - top-route-13
    * - one partition
      - 40.89
      - 34.1
-     - channel-route-5
+     - channel-route-6
    * - four partitions
      - 163.6
      - 136.3
-     - channel-route-5
+     - channel-route-6
    * - ``lpa_top`` in all
      - 203.3
      - 169.4
-     - top-route-11 and channel-route-5
+     - top-route-13 and channel-route-6
 
 The drop on each core rail is shared as 1.0% in the partition and 2.0% at the
 top, 3% in all (Lifeline-PA specification, section Sizes and margins).
@@ -206,22 +207,22 @@ top, 3% in all (Lifeline-PA specification, section Sizes and margins).
      - ``VDD``
      - 0.81 mV (0.07%)
      - 1.0%
-     - channel-route-5
+     - channel-route-6
    * - ``lpa_channel``
      - ``VSS``
      - 1.19 mV (0.10%)
      - 1.0%
-     - channel-route-5
+     - channel-route-6
    * - ``lpa_top``
      - ``VDD``
-     - 5.27 mV (0.44%)
+     - 5.24 mV (0.44%)
      - 2.0%
-     - top-route-11
+     - top-route-13
    * - ``lpa_top``
      - ``VSS``
      - 4.53 mV (0.38%)
      - 2.0%
-     - top-route-11
+     - top-route-13
 
 PHY
 ---
@@ -242,19 +243,19 @@ through detailed routing and the ECO.
 
 ``make check-phy-keepout`` measures the final layout against the keep-out.
 
-.. list-table:: PHY keep-out on the final layout, run top-route-11
+.. list-table:: PHY keep-out on the final layout, run top-route-13
    :header-rows: 1
 
    * - Figure
      - Value
    * - standard cells examined
-     - 90,941
+     - 91,009
    * - nearest standard cell to the PHY outline
      - 20.16 um
    * - standard cells inside the 20 um keep-out
      - 0
    * - signal shapes examined, on routed nets
-     - 735,112 on 40,911 nets
+     - 732,703 on 40,899 nets
    * - signal shapes that land on the PHY's own pins
      - 128
    * - signal shapes over the PHY other than on its own pins
@@ -280,7 +281,7 @@ current density of each strap against the technology LEF's DC limit for its
 layer (16 mA/um on TopMetal2). It also fails if either net touches another.
 The current is the 40 mA of the PHY's views, so the drop is an estimate.
 
-.. list-table:: PHY supply on the final layout, run top-route-11
+.. list-table:: PHY supply on the final layout, run top-route-13
    :header-rows: 1
 
    * - Net
@@ -309,7 +310,7 @@ partitions' beat registers. The drive of the beat pins and the capacitance of
 the PHY's inputs are assumed in its views, so the slacks and the beat hold
 below are estimates.
 
-.. list-table:: PHY interface timing as met, top sign-off, run top-route-11 (ns)
+.. list-table:: PHY interface timing as met, top sign-off, run top-route-13 (ns)
    :header-rows: 1
 
    * - Pins
@@ -321,21 +322,21 @@ below are estimates.
    * - ``beat_valid``, ``beat_data``
      - latest valid after the clock pin, setup at the partitions' beat pins
      - 2.1
-     - +2.973
-     - +4.211
-     - +4.890
+     - +2.966
+     - +4.207
+     - +4.887
    * - ``ctl_enable``, ``ctl_time_load``, ``ctl_time_value``
      - setup to the clock pin
      - 1.0
-     - +4.738
-     - +5.718
-     - +6.276
+     - +4.742
+     - +5.720
+     - +6.277
    * - ``ctl_enable``, ``ctl_time_load``, ``ctl_time_value``
      - hold after the clock pin
      - 0.3
-     - +0.743
-     - +0.345
-     - +0.111
+     - +0.734
+     - +0.340
+     - +0.108
 
 The beats' hold and the skew are measured on both levels flat, with their
 extractions. ``make check-skew`` gives, for each partition, how far the clock
@@ -344,10 +345,10 @@ arrival plus 0.9 ns), against a limit of 0.6 ns. The beats change no earlier
 than 1.0 ns after the PHY's clock pin, and the partition allows them a
 minimum of 0.0 ns, so the top adds delay on the near routes. The hold slack
 below is the top's sign-off at each partition's beat pins, with the partition
-as its timing view, at the fast corner. ``make flat-timing`` reads +0.039 ns
+as its timing view, at the fast corner. ``make flat-timing`` reads +0.038 ns
 as the worst hold of both levels flat at the fast corner.
 
-.. list-table:: Beat clock skew (make check-skew, flat) and beat hold (top sign-off), run top-route-11 (ns)
+.. list-table:: Beat clock skew (make check-skew, flat) and beat hold (top sign-off), run top-route-13 (ns)
    :header-rows: 1
 
    * - Partition
@@ -355,21 +356,21 @@ as the worst hold of both levels flat at the fast corner.
      - Skew, fast
      - Beat hold slack, fast
    * - ``u_channel0`` (north-west)
-     - 0.081
-     - 0.489
-     - +1.089
+     - 0.090
+     - 0.492
+     - +1.093
    * - ``u_channel1`` (south-west)
-     - 0.071
-     - 0.479
-     - +1.032
+     - 0.076
+     - 0.481
+     - +1.033
    * - ``u_channel2`` (north-east)
-     - 0.058
-     - 0.473
-     - +1.379
+     - 0.066
+     - 0.476
+     - +1.382
    * - ``u_channel3`` (south-east)
-     - 0.040
-     - 0.459
-     - +1.372
+     - 0.046
+     - 0.460
+     - +1.377
 
 Port budgets
 ------------
@@ -378,9 +379,9 @@ A port budget is the part of the cycle that the other side of a port may
 spend. Every budget counts from the mean clock arrival at the registers of
 the level being timed, so it does not move with the clock tree's insertion
 (Lifeline-PA specification, section Port budgets and constraints). For
-``lpa_top`` that arrival is 2.845 ns at the slow corner and 1.232 ns at the
-fast corner on ``clk``, and 1.117 ns and 0.460 ns on ``apb_clk`` (run
-top-route-11). The top's inputs are timed with a ``sg13g2_buf_2`` driving them
+``lpa_top`` that arrival is 2.844 ns at the slow corner and 1.232 ns at the
+fast corner on ``clk``, and 1.117 ns and 0.465 ns on ``apb_clk`` (run
+top-route-13). The top's inputs are timed with a ``sg13g2_buf_2`` driving them
 and its outputs with 15 fF. In shift mode the tester takes 10.0 ns on each
 side of every port.
 
@@ -489,21 +490,21 @@ mode ``scan_en`` and ``test_mode`` must be low.
      - ``clk``
      - the partitions, chain ``k`` of channel ``c`` being chain 4c + k
      - 1199
-     - channel-route-5
+     - channel-route-6
    * - 16 to 19
      - ``clk``
      - the top's own ``clk`` domain
      - 1250, 1251, 1250 and 1251
-     - top-route-11
+     - top-route-13
    * - 20
      - ``apb_clk``
      - the ``apb_clk`` domain, headed by its one falling-edge flop
      - 97
-     - top-route-11
+     - top-route-13
 
 ``make scan-sim`` shifts a pattern through each chain of the final
-netlists. All 4 chains of the partition flush (channel-route-5), and all 21
-chains of the top with the partitions' netlists in place (top-route-11).
+netlists. All 4 chains of the partition flush (channel-route-6), and all 21
+chains of the top with the partitions' netlists in place (top-route-13).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -513,3 +514,23 @@ The clock gates are the kit's ``sg13g2_slgcp_1`` behind the
 timing table, sequencer settings), which change only on a register write, the
 merge's queue entries and the egress buffer's read data registers. Their test
 enable is driven by ``scan_en``, so every gated register shifts.
+
+What is not checked
+-------------------
+
+The figures above rest on these limits of the checks behind them (sign-off
+notes of runs channel-route-6 and top-route-13).
+
+- The PHY is a black box. DRC and LVS stop at its abstract, and its power,
+  arcs and pin loads are those of its views, so every figure that includes
+  it is an estimate until the mixed-signal team confirms them.
+- The SRAMs are the kit's, and DRC and LVS take them as black boxes.
+- DRC leaves out the density rules, and the router's own checker skips some
+  LEF58_ENCLOSURE rules of the technology LEF. Your fill and density check
+  at chip level cover the first.
+- At the top, antennas are not checked on the partitions' inputs, because
+  the partition's abstract has no ANTENNAGATEAREA. The partition checks its
+  own inputs in its own sign-off.
+- Power comes from a simulation without cell delays, so glitch power is left
+  out. IR drop is static, with ideal supplies at the feed pins. No dynamic
+  drop, electromigration of the core grid or crosstalk is analysed.

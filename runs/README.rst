@@ -330,9 +330,38 @@ before the clock tree and routing, and read "not run".
      - 0 router markers, 0 antennas after the ECO; sign-off: every check passed but slack, which failed only on the pending row of top-route-11's miss and passed with the row removed
      - 42,299 cells without fill
      - top-route-12.rst
+   * - channel-route-6
+     - partition
+     - ad770e8, ``make signoff`` at 373ead7
+     - GDS, views, hand-off, full sign-off (second floorplan)
+     - -0.145 after the global route stage's repair; -0.812 after detailed routing; +0.109 after the ECO; +0.109 in sign-off
+     - 0 after the ECO
+     - +0.108 slow, +0.052 fast after the ECO
+     - 0
+     - 0 router markers, 0 antennas after the ECO; sign-off: SIGNOFF PASS, 30 passed
+     - 29,043 cells without fill
+     - signoff-373ead7.rst
+   * - top-route-13
+     - top
+     - ad770e8, ``make signoff`` at 373ead7
+     - GDS, views, hand-off, full sign-off (second floorplan)
+     - -0.275 after the clock tree; +0.203 after the global route stage's repair; -0.329 after detailed routing; +0.113 after one ECO round; +0.113 in sign-off
+     - 0 after the ECO
+     - +0.129 slow, +0.038 fast after the ECO
+     - 0
+     - 0 router markers, 0 antennas after the ECO; sign-off in ``make signoff``: SIGNOFF FAIL, 32 passed, faults failed on one entry of its own configuration; with 593faf1's configuration on the same build: SIGNOFF PASS (33 checks)
+     - 42,299 cells without fill
+     - signoff-373ead7.rst
 
 make signoff
 ------------
+
+``make signoff THREADS=8`` from a clean checkout of commit 373ead7 built
+channel-route-6 and top-route-13 in 4 h 22 min (``signoff-373ead7.rst``).
+The partition read SIGNOFF PASS and every own check passed; the top read
+SIGNOFF FAIL on one fault entry whose command named a partition view folder
+that a clean build does not hold. The run described below is the first one,
+at commit 06b2d6e.
 
 ``make signoff THREADS=8`` was run from a clean checkout of commit 06b2d6e
 in a folder of its own, with an empty build folder; it took 4 h 44 min. It rebuilt both levels from the RTL to GDS and views, ran

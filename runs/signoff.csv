@@ -17,7 +17,7 @@ lpa_channel,wire_length_um,2.19643e+06
 lpa_top,bench_beat_rate,1
 lpa_top,bench_record_rate,2
 lpa_top,bench_trigger_latency,9
-lpa_top,cell_area_um2,856203
+lpa_top,cell_area_um2,855295
 lpa_top,core_area_um2,8.0421e+06
 lpa_top,die_area_um2,8.2961e+06
 lpa_top,excepted_endpoints,10388
@@ -25,8 +25,8 @@ lpa_top,exceptions,20
 lpa_top,hold_slack_ns,0.03817
 lpa_top,max_delays_ns,68.5
 lpa_top,period_ns,8.5
-lpa_top,power_mw,251.275
+lpa_top,power_mw,251.269
 lpa_top,setup_slack_ns,0.113383
 lpa_top,synth_cells,27190
 lpa_top,timed_endpoints,33013
-lpa_top,wire_length_um,4.484e+06
+lpa_top,wire_length_um,4.48383e+06
