@@ -1,6 +1,6 @@
 # Lifeline-PA build
 
-.PHONY: all ci model fourstate check-floorplan check-floorplan-channel utilization signoff phy-views handoff handoff-channel handoff-top
+.PHONY: all ci model fourstate queue-bound check-floorplan check-floorplan-channel utilization signoff phy-views handoff handoff-channel handoff-top
 all: channel-place
 
 include flow/flow.mk
@@ -22,6 +22,11 @@ model:
 
 fourstate:
 	tests/fourstate/run.sh
+
+# Reachable states of the record former's queue, and the same search on the earlier three-entry queue, which must overflow
+queue-bound:
+	tests/queue/queue_bound.py
+	! tests/queue/queue_bound.py --depth 3 >/dev/null
 
 # Floorplan and scan targets on the placed partition, and the top's floorplan
 check-floorplan: check-floorplan-channel check-floorplan-top

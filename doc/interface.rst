@@ -472,13 +472,34 @@ whose record was emptied.
 
 In the armed state a history that is full discards its oldest record for each new
 one, and no drop is counted. In the triggered state a record that finds the history
-full is dropped and counted, and a drop count record is written ahead of the next
-record that is kept. The history is full for a record when the entries in it and
-on their way to it number 510 or more. It therefore keeps at most 510 records,
-and the two entries above are left for the drop count and time mark that follow
-a drop. A record that finds room is kept, whatever control entries are written
-ahead of it, so a channel that records a beat every cycle loses none while its
-history drains as fast as it fills.
+full is dropped and counted. The history is full for a record when the entries in
+it and on their way to it number 510 or more. It therefore keeps at most 510
+records, and the two entries above are left for the drop count and time mark that
+follow a drop.
+
+The entries of a record's group (its time mark, trigger record and drop count, in
+that order, then the record) wait in a queue of six entries in the partition, which
+gives the history one entry a cycle. Each control entry therefore stays as one
+entry of backlog until a cycle passes in which no record is kept. A record is also
+dropped, in the armed state as in the triggered state, when the entries waiting in
+that queue and the control entries that the record needs ahead of it number more
+than six. Without time marks for gaps this never happens: with only the time mark
+after ``ARM``, the trigger record and the drop counts, the entries waiting and
+those that a record needs never number more than four. Each time mark
+for a gap of 2^21 ns or more between two records (a ``TIME_LOAD`` that
+moves the time base forward makes one between two beats) adds one entry, and the
+queue empties only in cycles without a kept record, so such marks can add backlog
+without limit while a beat is recorded every cycle. Until the queue has emptied,
+two of them never cost a record that finds room in its history, and in the armed
+state with no trigger five never do; three after a trigger, or six in the armed
+state, can.
+
+Every dropped record is counted in ``DROP_COUNT``, and a drop count record is
+written ahead of the next record that is kept, in the armed state too. A record
+that finds room in its history and space in the queue is kept, whatever control
+entries are written ahead of it, so a channel that records a beat every cycle loses
+none while its history drains as fast as it fills, unless its beats bring three or
+more time marks for gaps before its queue empties.
 
 Partition registers
 -------------------

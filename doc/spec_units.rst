@@ -28,7 +28,7 @@ Partition units
    * - ``lpa_record_former``
      - Forms at most one record a beat at a single stage, inserts time marks,
        trigger and drop count entries, and keeps the capture state. A
-       three-entry queue takes a whole group (time mark, trigger, drop count,
+       six-entry queue takes a whole group (time mark, trigger, drop count,
        record) in one cycle and gives the history one entry a cycle (see
        below).
    * - ``lpa_history``
@@ -38,18 +38,39 @@ Partition units
      - The partition's registers, with one ``lpa_clock_gate`` for each
        comparator bank and timing table word, ``VIOL_STATUS`` and the counters.
 
-Each time mark, trigger or drop count written ahead of a record adds one entry
-of backlog while records arrive every cycle, and the backlog waits in the
-record former's queue. It stays within three entries. The time mark after
-``ARM`` and the trigger record leave at most two. A drop-count group (time
-mark, drop count, record) is kept only when the history and the entries on
-their way to it hold 509 entries or fewer, and it raises them to at least 511,
-so two cycles without a kept record must pass before the next record is kept.
-The first drop-count group of a full history therefore adds at most one entry
-to the backlog and every later one none. Queued entries count against the
-history's room, so a record is dropped only when the history is full. An
-assertion in the RTL checks in every testbench run that a record which finds
-room in the history finds space in the queue.
+The history takes one entry a cycle, so each time mark, trigger or drop count
+written ahead of a record adds one entry of backlog while records arrive every
+cycle, and the backlog waits in the record former's queue until a cycle passes
+without a kept record. The queue keeps a record only when the entries waiting
+in it and the record's own control entries number six or fewer, and a record
+that finds no space is dropped and counted in every state. Its bound comes from
+every entry that can be written ahead of a record:
+
+* The time mark after ``ARM`` leaves one entry for the whole run of records.
+* The trigger record adds one.
+* A drop-count group (time mark, drop count, record) is kept only when the
+  history and the entries on their way to it hold 509 entries or fewer, and it
+  raises them to at least 511, so two records are dropped before the next one is
+  kept. A group adds two and each drop takes one back, so a full history
+  leaves at most two more entries than its first group, and at most four in
+  all with the mark after ``ARM`` and the trigger. A trigger that finds the
+  history full reaches this: the trigger group is kept one entry below the full
+  level with its time mark and drop count, and the next record kept needs four
+  entries while two are still waiting.
+* Each time mark for a gap of 2^21 ns or more between two records adds one.
+  A forward ``TIME_LOAD`` makes such a gap between two consecutive beats, and
+  any number of loads can fall inside one run of recorded beats, so no queue
+  depth holds them all.
+
+Six entries leave two for time marks for gaps after a trigger and five in the
+armed state with no trigger, since only the mark after ``ARM`` is waiting then.
+The interface document states the resulting drop rule (section Capture). The
+bound was checked by exploring every reachable state of the queue, the fill
+level and the pending entries in a model of the record stage; three time marks
+for gaps after a trigger, or six in the armed state, can overflow the queue.
+An assertion in the RTL checks in every testbench run that a record which finds
+room in the history finds space in the queue unless the records since the queue
+last emptied brought that many time marks for gaps.
 
 The die-state pipeline holds one 64-bit entry for each of the 256 planes in two
 256x32 SRAMs, read and written as one word: the 52-bit time of the last edge of

@@ -61,9 +61,9 @@ module lpa_record_former
   localparam logic [29:0] DROPPED_MAX = 30'h3FFF_FFFF;
   localparam logic [51:0] MARK_GAP = 52'h20_0000;
 
-  // Slot of a three-entry ring
-  function automatic logic [1:0] wrap3(input logic [2:0] index);
-    wrap3 = (index >= 3'd3) ? 2'(index - 3'd3) : index[1:0];
+  // Slot of a six-entry ring
+  function automatic logic [2:0] wrap6(input logic [3:0] index);
+    wrap6 = (index >= 4'd6) ? 3'(index - 4'd6) : index[2:0];
   endfunction
 
   // Control entry of a group
@@ -105,7 +105,6 @@ module lpa_record_former
   logic [1:0] state_next;
   logic       start_trigger;
   logic       accepting_q;
-  logic       collecting_q;
   logic       draining_q;
 
   assign start_trigger = !arm_now && !stop_now && trigger_now && (state_q == STATE_ARMED);
@@ -125,12 +124,10 @@ module lpa_record_former
     if (!rst_n) begin
       state_q <= STATE_IDLE;
       accepting_q <= 1'b0;
-      collecting_q <= 1'b0;
       draining_q <= 1'b0;
     end else begin
       state_q <= state_next;
       accepting_q <= !arm_delay_q[3] && ((state_next == STATE_ARMED) || (state_next == STATE_TRIGGERED));
-      collecting_q <= !arm_delay_q[3] && (state_next == STATE_TRIGGERED);
       draining_q <= !arm_delay_q[3] && ((state_next == STATE_TRIGGERED) || (state_next == STATE_STOPPED));
     end
   end
@@ -234,12 +231,15 @@ module lpa_record_former
   // Entry queue
   // A group's entries wait here behind those of the groups before it, and
   // the history takes one a cycle. Each control entry that a group adds
-  // stays as one more entry of backlog while records arrive every cycle. The
-  // backlog never exceeds three entries, which the queue holds.
-  localparam logic [3:0] QUEUE_DEPTH = 4'd3;
+  // stays as one more entry of backlog until a cycle without a kept record.
+  // Without time marks for gaps the backlog and a record's control entries
+  // never exceed four; each time mark for a gap adds one, without limit, and
+  // a record whose group finds no space is dropped and counted in every
+  // state.
+  localparam logic [3:0] QUEUE_DEPTH = 4'd6;
 
-  logic [63:0] queue_q [3];
-  logic [1:0]  queue_head_q;
+  logic [63:0] queue_q [6];
+  logic [2:0]  queue_head_q;
   logic [2:0]  queue_count_q;
   logic        queue_empty;
   logic        queue_room;
@@ -264,15 +264,16 @@ module lpa_record_former
 
   // Compare the fill level with a limit for each count on its way
   // This keeps the adder of the counts off the fill level's path.
-  logic [8:0] level_within;
+  logic [10:0] level_within;
 
-  for (genvar j = 0; j < 9; j++) begin : g_limit
+  for (genvar j = 0; j < 11; j++) begin : g_limit
     assign level_within[j] = ({1'b0, hist_level} <= (GROUP_LIMIT - 11'(j)));
   end
 
   // Decide whether the record is kept
-  // In the triggered state a record is dropped only for want of room in the
-  // history, whatever waits in the queue.
+  // In the triggered state a record is dropped for want of room in the
+  // history. In the armed and the triggered states it is dropped when its
+  // group finds no space in the queue, and counted either way.
   logic room;
   logic keep;
   logic dropped;
@@ -280,7 +281,7 @@ module lpa_record_former
 
   assign room = (state_q == STATE_ARMED) || (level_within[queued + RECORD_MARGIN] && level_within[queued_group]);
   assign keep = record_valid_q && accepting_q && room && queue_room;
-  assign dropped = record_valid_q && collecting_q && !(room && queue_room);
+  assign dropped = record_valid_q && accepting_q && !(room && queue_room);
   assign lone_trigger = trigger_pending_q && draining_q && !keep && (hist_level == 10'd0) && (queued == 4'd0);
 
   // New group
@@ -303,7 +304,7 @@ module lpa_record_former
   // mark also covers the control entries that share the record's time.
   logic [63:0] group_entry [4];
   logic [3:0]  group_present;
-  logic [1:0]  group_place [4];
+  logic [2:0]  group_place [4];
   logic [2:0]  group_size;
 
   assign group_entry[0] = control_entry(new_time[21:0], chan_id, SUBTYPE_MARK, new_time[51:22]);
@@ -312,10 +313,10 @@ module lpa_record_former
   assign group_entry[3] = {new_time[21:0], record_body_q};
   assign group_present = {keep, new_drop, new_trigger, new_mark};
 
-  assign group_place[0] = 2'd0;
-  assign group_place[1] = 2'(new_mark);
-  assign group_place[2] = 2'(new_mark) + 2'(new_trigger);
-  assign group_place[3] = 2'(new_mark) + 2'(new_trigger) + 2'(new_drop);
+  assign group_place[0] = 3'd0;
+  assign group_place[1] = 3'(new_mark);
+  assign group_place[2] = 3'(new_mark) + 3'(new_trigger);
+  assign group_place[3] = 3'(new_mark) + 3'(new_trigger) + 3'(new_drop);
   assign group_size = 3'(new_mark) + 3'(new_trigger) + 3'(new_drop) + 3'(keep);
 
   // Pick the entry to write
@@ -339,29 +340,29 @@ module lpa_record_former
   end
 
   // Load the queue
-  logic [1:0] queue_tail;
+  logic [2:0] queue_tail;
   logic [2:0] queue_push;
 
-  assign queue_tail = wrap3(3'(queue_head_q) + queue_count_q);
+  assign queue_tail = wrap6(4'(queue_head_q) + 4'(queue_count_q));
   assign queue_push = group_size - 3'(bypass);
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (group_present[k] && !(bypass && (group_place[k] == 2'd0))) begin
-        queue_q[wrap3(3'(queue_tail) + 3'(group_place[k]) - 3'(bypass))] <= group_entry[k];
+      if (group_present[k] && !(bypass && (group_place[k] == 3'd0))) begin
+        queue_q[wrap6(4'(queue_tail) + 4'(group_place[k]) - 4'(bypass))] <= group_entry[k];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head_q <= 2'd0;
+      queue_head_q <= 3'd0;
       queue_count_q <= 3'd0;
     end else if (arm_now) begin
-      queue_head_q <= 2'd0;
+      queue_head_q <= 3'd0;
       queue_count_q <= 3'd0;
     end else begin
-      queue_head_q <= wrap3(3'(queue_head_q) + 3'(!queue_empty));
+      queue_head_q <= wrap6(4'(queue_head_q) + 4'(!queue_empty));
       queue_count_q <= queue_count_q - 3'(!queue_empty) + queue_push;
     end
   end
@@ -427,12 +428,30 @@ module lpa_record_former
   // A pending trigger counts, because it can be written in this cycle.
   assign busy = record_valid_q || !queue_empty || trigger_pending_q || write_valid;
 
-  // A record that finds room in the history always finds space in the queue,
-  // so every drop is for want of room in the history.
-  always @(posedge clk) begin
-    if (record_valid_q && accepting_q && room) begin
-      assert (queue_room);
+  // A record that finds room in the history finds space in the queue unless
+  // the records since the queue last emptied brought three time marks for
+  // gaps, or six in the armed state (the specification, section Units).
+`ifndef SYNTHESIS
+  logic [15:0] gap_records_q;
+  logic [15:0] gap_records;
+
+  assign gap_records = gap_records_q + 16'(record_valid_q && accepting_q && record_gap_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_records_q <= 16'd0;
+    end else if (arm_now || ((queue_count_q - 3'(!queue_empty) + queue_push) == 3'd0)) begin
+      gap_records_q <= 16'd0;
+    end else if (gap_records != 16'hFFFF) begin
+      gap_records_q <= gap_records;
     end
   end
+
+  always @(posedge clk) begin
+    if (record_valid_q && accepting_q && room && !queue_room) begin
+      assert (gap_records >= ((state_q == STATE_ARMED) ? 16'd6 : 16'd3));
+    end
+  end
+`endif
 
 endmodule

@@ -31,6 +31,7 @@ check lock signoff lock
 check channel-function signoff run signoff/lpa_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-channel -j "$THREADS"
 check top-function signoff run signoff/lpa_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top -j "$THREADS"
 check fourstate make fourstate
+check queue-bound make queue-bound
 check merge-bench make merge-bench
 check port-slack-fault make port-slack-fault
 check time-difference tests/equiv/run.sh
