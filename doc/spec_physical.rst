@@ -15,10 +15,12 @@ The four SRAMs lie along the north edge as two facing pairs, each with its pins
 towards a logic row between the two macros. The upper macro of a pair is placed
 R0 and the lower one MX, because the kit's two-port macros have all their pins
 on the bottom edge. The die-state pair sits at the west end, and its row is
-the taller one (225.6 um), because the update and forwarding logic of the
+the taller one (237.6 um), because the update and forwarding logic of the
 die-state pipeline is placed there. The history pair sits at the east end with
-a 60 um row. Every SRAM has a 10 um keep-out in which no row is left. Between
-the pairs a gap of 321 um runs from the logic below them to the north edge.
+a 72 um row, which holds the record former's queue and the history's write and
+read registers (a 60 um row overflowed in global routing once the queue held six
+entries). Every SRAM has a 10 um keep-out in which no row is left. Between the
+pairs a gap of 321 um runs from the logic below them to the north edge.
 
 No route can cross an SRAM from south to north, since its Metal4 pins leave no
 vertical track and Metal5 runs east to west. A net into a row between two
@@ -39,7 +41,11 @@ further west, because a mirrored east copy's window must end short of egress
 lane 0 at the top. The placement stage puts each port register at the free
 place nearest its pin and fixes it there, and fails if one lies more than
 100 um from its pin (measured along x plus y). Signals route on Metal2 to
-Metal5.
+Metal5. Over each SRAM, signals keep off Metal5 within 12 um of its north and
+south edges. Metal4 is blocked over the macro, so a Metal5 track between two of
+its straps can be reached only from the straps' ends, and a global route that
+took such a track beside the edge had the router cross the edge strap to reach
+the row.
 
 The grid is built on Metal5 and TopMetal1. TopMetal1 straps 4 um wide run
 north to south at a 50 um pitch for each supply and are also the partition's

@@ -67,7 +67,8 @@ CHANNEL_GRT_ENV = \
   CAP_MARGIN=$(CHANNEL_CAP_MARGIN) \
   SETUP_MARGIN=0.1 \
   HOLD_MARGIN=0.05 \
-  SETUP_GATE=$(CHANNEL_SETUP_GATE)
+  SETUP_GATE=$(CHANNEL_SETUP_GATE) \
+  SRAM_EDGE_BAND=12.0
 
 # Detailed routing
 # One round of antenna repair: each round moves the cells beside its diodes

@@ -59,6 +59,27 @@ if { $step eq "global" } {
   detailed_placement
   global_connect
 
+  # Keep signals off Metal5 near the SRAMs' long edges
+  # Metal4 is blocked over an SRAM, so a Metal5 track between two of its
+  # straps can be reached only from the straps' ends. Global routing took such
+  # a track in a routing cell that also held the rows beside the edge, and the
+  # router then crossed the edge strap to reach those rows (channel-route-11,
+  # history SRAM). Metal5 is blocked over each SRAM within SRAM_EDGE_BAND
+  # (um, one strap pitch) of its top and bottom edges.
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  set band [expr {round($::env(SRAM_EDGE_BAND) * [$block getDbUnitsPerMicron])}]
+  set edge_blockages 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
+    incr edge_blockages 2
+  }
+  puts "route: $edge_blockages Metal5 blockages along SRAM edges"
+
   # Reserve room for pin access and detailed routing
   foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
