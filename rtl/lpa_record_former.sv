@@ -286,18 +286,23 @@ module lpa_record_former
 
   // New group
   // A trigger record with no record behind it takes the horizon as its time,
-  // and always gets a time mark ahead of it.
+  // and always gets a time mark ahead of it. That happens only without a
+  // record, so the group's shape and entries follow from the record stage's
+  // registers alone, and only the write enables wait for the keep decision,
+  // which comes late from the fill level.
+  logic        candidate;
   logic        new_valid;
   logic        new_mark;
   logic        new_trigger;
   logic        new_drop;
   logic [51:0] new_time;
 
+  assign candidate = record_valid_q && accepting_q;
   assign new_valid = keep || lone_trigger;
-  assign new_mark = new_valid && (keep ? need_mark : 1'b1);
-  assign new_trigger = new_valid && (keep ? trigger_pending_q : 1'b1);
-  assign new_drop = keep && drop_pending_q;
-  assign new_time = keep ? record_time_q : horizon;
+  assign new_mark = candidate ? need_mark : 1'b1;
+  assign new_trigger = candidate ? trigger_pending_q : 1'b1;
+  assign new_drop = candidate && drop_pending_q;
+  assign new_time = candidate ? record_time_q : horizon;
 
   // Form the group's entries
   // Entries go in the order mark, trigger, drop count, record, so that the
@@ -311,22 +316,20 @@ module lpa_record_former
   assign group_entry[1] = control_entry(new_time[21:0], chan_id, SUBTYPE_TRIGGER, 30'd0);
   assign group_entry[2] = control_entry(new_time[21:0], chan_id, SUBTYPE_DROP, dropped_q);
   assign group_entry[3] = {new_time[21:0], record_body_q};
-  assign group_present = {keep, new_drop, new_trigger, new_mark};
+  assign group_present = {candidate, new_drop, new_trigger, new_mark};
 
   assign group_place[0] = 3'd0;
   assign group_place[1] = 3'(new_mark);
   assign group_place[2] = 3'(new_mark) + 3'(new_trigger);
   assign group_place[3] = 3'(new_mark) + 3'(new_trigger) + 3'(new_drop);
-  assign group_size = 3'(new_mark) + 3'(new_trigger) + 3'(new_drop) + 3'(keep);
+  assign group_size = 3'(new_mark) + 3'(new_trigger) + 3'(new_drop) + 3'(candidate);
 
   // Pick the entry to write
   // With the queue empty, the group's first entry goes straight to the
   // history and the rest are queued.
   logic        write_next;
   logic [63:0] entry_next;
-  logic        bypass;
 
-  assign bypass = queue_empty && new_valid;
   assign write_next = !queue_empty || new_valid;
 
   always_comb begin
@@ -344,12 +347,12 @@ module lpa_record_former
   logic [2:0] queue_push;
 
   assign queue_tail = wrap6(4'(queue_head_q) + 4'(queue_count_q));
-  assign queue_push = group_size - 3'(bypass);
+  assign queue_push = new_valid ? (group_size - 3'(queue_empty)) : 3'd0;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (group_present[k] && !(bypass && (group_place[k] == 3'd0))) begin
-        queue_q[wrap6(4'(queue_tail) + 4'(group_place[k]) - 4'(bypass))] <= group_entry[k];
+      if (new_valid && group_present[k] && !(queue_empty && (group_place[k] == 3'd0))) begin
+        queue_q[wrap6(4'(queue_tail) + 4'(group_place[k]) - 4'(queue_empty))] <= group_entry[k];
       end
     end
   end
