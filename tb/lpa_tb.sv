@@ -234,6 +234,10 @@ module lpa_tb;
   // Worst beat-to-trigger latency of the trigger run
   int worst_latency = 0;
 
+  // East port records kept for the queue cases
+  bit port_logging = '0;
+  bit [63:0] port_log[$];
+
   // Test steps sit in a class, because Verilator inlines a module task at every call and the bench
   // would take an hour to compile. Loops with timing controls end on a flag and never with break,
   // because Verilator 5.046 reads stale values right after such a break.
@@ -2724,6 +2728,374 @@ module lpa_tb;
       lpa_model_pkg::check_drained("full_rate_trigger", unreported);
     endtask
 
+    // Channel 0 alone records every beat, and the receiver returns each of its 64 credits at once
+    task queue_start();
+      credit_limit = 64;
+      credit_policy = CREDITS_AT_ONCE;
+      start_up();
+      channel_write(0, CHAN_CONTROL, 32'd0);
+      record_everything(0);
+    endtask
+
+    // Wait for a clk edge at a fixed phase of apb_clk, which comes back every 40 cycles
+    task align_to_apb();
+      @(negedge clk);
+      while (lpa_phy_pkg::cycle % 40 != 0) @(negedge clk);
+    endtask
+
+    // Forward jumps of 2^21 ns or more between channel 0's records since ARM
+    function int time_jumps();
+      int count;
+      count = 0;
+      for (int j = 1; j < lpa_model_pkg::formed[0].size(); j++) begin
+        if (((lpa_model_pkg::formed[0][j].stamp - lpa_model_pkg::formed[0][j - 1].stamp) & TIME_MASK) >= MARK_GAP) count++;
+      end
+      return count;
+    endfunction
+
+    // Index of the record that brings the given jump, or the number formed if there are fewer
+    function int record_of_jump(int jump);
+      int count;
+      int found;
+      count = 0;
+      found = lpa_model_pkg::formed[0].size();
+      for (int j = 1; j < lpa_model_pkg::formed[0].size(); j++) begin
+        if (((lpa_model_pkg::formed[0][j].stamp - lpa_model_pkg::formed[0][j - 1].stamp) & TIME_MASK) >= MARK_GAP) begin
+          count++;
+          if (count == jump) found = j;
+        end
+      end
+      return found;
+    endfunction
+
+    // Channel 0's records at the port, as data out beats numbered in their low payload bits. Each number
+    // missing from the data records must be counted by the drop count records since the last one, and none
+    // may lie below first_droppable. With from_first set, numbering starts at the first record received.
+    function void walk_port_log(string where, int beats, int first_droppable, bit from_first, output int kept, output int marks, output string drop_list);
+      bit [63:0] r;
+      int expected;
+      int index;
+      int fails;
+      longint unsigned pending;
+      kept = 0;
+      marks = 0;
+      drop_list = "";
+      expected = -1;
+      pending = 0;
+      fails = 0;
+      foreach (port_log[i]) begin
+        r = port_log[i];
+        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_MARK) marks++;
+        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_DROP) begin
+          pending += r[29:0];
+          drop_list = {drop_list, $sformatf(" %0d", r[29:0])};
+        end
+        if (r[41:40] == 2'd0 && r[39:37] == 3'd3) begin
+          index = int'(r[15:0]);
+          if (expected < 0) expected = from_first ? index : 0;
+          if (index != expected + int'(pending) && fails < 4) begin
+            fail($sformatf("%s: channel 0 record %0d follows record %0d with drop counts of %0d between them", where, index, expected - 1, pending));
+            fails++;
+          end else if (pending != 0 && expected < first_droppable && fails < 4) begin
+            fail($sformatf("%s: records %0d to %0d dropped, below record %0d, the first that the queue may drop", where, expected,
+                           index - 1, first_droppable));
+            fails++;
+          end
+          expected = index + 1;
+          pending = 0;
+          kept++;
+        end
+      end
+      if (expected + int'(pending) != beats) fail($sformatf("%s: channel 0 records end at %0d with %0d dropped after it, of %0d beats", where, expected - 1, pending, beats));
+    endfunction
+
+    // Spacing of channel 0's kept records in a full history. A record kept right after a dropped one finds
+    // the history and the entries on their way at 509, because one entry leaves every cycle. Its group then
+    // keeps them full for as many edges as it has entries, so the next record kept is the first beat that
+    // many edges later or after. The trigger group is left out, since the drain starts beside it.
+    function void check_full_spacing(string where, int beats);
+      bit [63:0] r;
+      bit kept[];
+      bit counted;
+      bit trigger;
+      bit judged;
+      longint unsigned due;
+      int entries;
+      int previous;
+      int previous_entries;
+      int index;
+      int fails;
+      longint unsigned distance;
+      kept = new[beats];
+      foreach (port_log[i]) begin
+        r = port_log[i];
+        index = int'(r[15:0]);
+        if (r[41:40] == 2'd0 && r[39:37] == 3'd3 && index < beats) kept[index] = 1'b1;
+      end
+      entries = 1;
+      counted = 1'b0;
+      trigger = 1'b0;
+      judged = 1'b0;
+      previous = -1;
+      previous_entries = 0;
+      fails = 0;
+      foreach (port_log[i]) begin
+        r = port_log[i];
+        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL) begin
+          entries++;
+          if (r[31:30] == SUBTYPE_DROP) counted = 1'b1;
+          if (r[31:30] == SUBTYPE_TRIGGER) trigger = 1'b1;
+        end
+        if (r[41:40] == 2'd0 && r[39:37] == 3'd3) begin
+          index = int'(r[15:0]);
+          if (judged && index < beats) begin
+            due = lpa_model_pkg::formed[0][previous].cycle + longint'(previous_entries);
+            distance = lpa_model_pkg::formed[0][index].cycle - lpa_model_pkg::formed[0][previous].cycle;
+            if ((lpa_model_pkg::formed[0][index].cycle < due || lpa_model_pkg::formed[0][index - 1].cycle >= due) && fails < 4) begin
+              fail($sformatf("%s: record %0d kept %0d edges after record %0d, whose group of %0d entries was kept one entry below a full history",
+                             where, index, distance, previous, previous_entries));
+              fails++;
+            end
+          end
+
+          // Judge the next record if this one follows a dropped record on the edge before
+          judged = counted && !trigger && index > 0 && index < beats && !kept[index - 1] &&
+                   lpa_model_pkg::formed[0][index].cycle == lpa_model_pkg::formed[0][index - 1].cycle + 1;
+          previous = index;
+          previous_entries = entries;
+          entries = 1;
+          counted = 1'b0;
+          trigger = 1'b0;
+        end
+      end
+    endfunction
+
+    // Edges after trig_out, from first to last, of channel 0's records at the port
+    function string kept_edges(longint unsigned trigger_edge, int beats, int first, int last);
+      bit [63:0] r;
+      int index;
+      longint edge_after;
+      string edges;
+      edges = "";
+      foreach (port_log[i]) begin
+        r = port_log[i];
+        index = int'(r[15:0]);
+        if (r[41:40] == 2'd0 && r[39:37] == 3'd3 && index < beats) begin
+          edge_after = longint'(lpa_model_pkg::formed[0][index].cycle) - longint'(trigger_edge);
+          if (edge_after >= first && edge_after <= last) edges = {edges, $sformatf(" %0d", edge_after)};
+        end
+      end
+      return edges;
+    endfunction
+
+    // A trigger into a full history with a recorded beat at every PHY edge, except one edge at each
+    // offset from 0 to 15 edges after trig_out in turn. A record is dropped here only for a full history.
+    // An edge without a beat adds nothing to the history, as a dropped record adds nothing, and a group that
+    // it delays by one edge finds one entry more room. The records kept after the gap therefore fall on the
+    // same edges wherever the gap lies, which every capture must show from edge 17 after trig_out on.
+    task full_history_gaps();
+      string where;
+      string edges;
+      string first_edges;
+      string drop_list;
+      string totals;
+      int latency;
+      int beats;
+      int gap_index;
+      int triggers;
+      int kept;
+      int marks;
+      bit timing_ok;
+      bit [31:0] level;
+      bit [31:0] drops;
+      longint unsigned first_edge;
+      longint unsigned force_edge;
+      longint unsigned trigger_edge;
+      longint unsigned gap_edge;
+      longint unsigned data_before;
+      longint unsigned unreported[4];
+
+      case_name("full_history_gaps");
+      queue_start();
+      for (int c = 0; c < 4; c++) unreported[c] = 0;
+
+      // Time FORCE to trig_out from a fixed phase of apb_clk
+      arm();
+      align_to_apb();
+      force_edge = lpa_phy_pkg::cycle;
+      force_trigger();
+      latency = int'(trigger_cycles[$] - force_edge);
+      note($sformatf("trig_out %0d cycles after the FORCE write starts", latency));
+      wait_sent("full_history_gaps");
+
+      totals = "";
+      for (int offset = 0; offset < 16; offset++) begin
+        where = $sformatf("full_history_gaps offset %0d", offset);
+        arm();
+        port_log.delete();
+        data_before = lpa_model_pkg::data_received[0];
+
+        // Plan FORCE about 700 edges into the beats, at the measured phase
+        first_edge = lpa_phy_pkg::cycle + 1;
+        force_edge = first_edge + 690 - longint'(latency);
+        force_edge += (40 - force_edge % 40) % 40;
+        trigger_edge = force_edge + longint'(latency);
+        gap_edge = trigger_edge + longint'(offset);
+        gap_index = int'(gap_edge - first_edge);
+        beats = int'(trigger_edge + 60 - first_edge);
+
+        // Hold the beat after the gap for one edge with a gap of 12 ns
+        for (int i = 0; i < beats; i++) send(0, TYPE_DATA_OUT, 1, 4, 32'hDC00_0000 | 32'(i), i == gap_index ? 12 : 1, 0, -1, 0, 2);
+
+        // Check the armed history is full
+        while (lpa_phy_pkg::cycle < first_edge + 600) @(negedge clk);
+        reg_read(channel_register(0, HIST_LEVEL), level);
+        if (level != 510) fail($sformatf("%s: HIST_LEVEL %0d after 600 beats in the armed state, expected 510", where, level));
+
+        // Trigger at the planned edge
+        if (lpa_phy_pkg::cycle >= force_edge) fail($sformatf("stimulus: %s: FORCE planned for cycle %0d, already at %0d", where, force_edge, lpa_phy_pkg::cycle));
+        while (lpa_phy_pkg::cycle < force_edge) @(negedge clk);
+        triggers = trigger_cycles.size();
+        force_trigger();
+        timing_ok = trigger_cycles.size() == triggers + 1 && trigger_cycles[$] == trigger_edge;
+        if (!timing_ok) fail($sformatf("stimulus: %s: trig_out in cycle %0d, planned for %0d", where, trigger_cycles[$], trigger_edge));
+        wait_quiet(700);
+
+        // Check the beats came at every edge but the gap
+        if (lpa_model_pkg::formed[0].size() != beats) begin
+          fail($sformatf("stimulus: %s: %0d records formed of %0d beats", where, lpa_model_pkg::formed[0].size(), beats));
+        end else begin
+          for (int i = 0; i < beats && timing_ok; i++) begin
+            if (lpa_model_pkg::formed[0][i].cycle != first_edge + longint'(i) + (i >= gap_index ? 1 : 0)) begin
+              fail($sformatf("stimulus: %s: beat %0d in cycle %0d, planned for %0d", where, i, lpa_model_pkg::formed[0][i].cycle,
+                             first_edge + longint'(i) + (i >= gap_index ? 1 : 0)));
+              timing_ok = 1'b0;
+            end
+          end
+        end
+
+        // Drain, then report drops at the tail with one more record
+        flush_drops();
+        wait_sent(where);
+        reg_read(channel_register(0, DROP_COUNT), drops);
+        reg_read(channel_register(0, HIST_LEVEL), level);
+        walk_port_log(where, beats, 0, 1'b1, kept, marks, drop_list);
+        check_full_spacing(where, beats);
+        edges = kept_edges(trigger_cycles[$], beats, 17, 60);
+        if (offset == 0) begin
+          first_edges = edges;
+          note($sformatf("records kept at edges%s after trig_out", edges));
+        end else if (edges != first_edges) begin
+          fail($sformatf("%s: records kept at edges%s after trig_out, at offset 0 at%s", where, edges, first_edges));
+        end
+        note($sformatf("offset %0d: gap at trig_out + %0d, %0d data records of %0d beats, %0d time marks, DROP_COUNT %0d, drop counts%s",
+                       offset, gap_edge - trigger_cycles[$], lpa_model_pkg::data_received[0] - data_before, beats, marks, drops, drop_list));
+        totals = {totals, $sformatf(" %0d", drops)};
+        if (drops == 0) fail($sformatf("%s: nothing dropped after a trigger into a full history", where));
+        if (longint'(drops) != lpa_model_pkg::reported_drops[0]) begin
+          fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[0]));
+        end
+        if (level != 0) fail($sformatf("%s: HIST_LEVEL %0d after the drain", where, level));
+        lpa_model_pkg::check_drained(where, unreported);
+      end
+      note($sformatf("DROP_COUNT at offsets 0 to 15:%s", totals));
+    endtask
+
+    // Forward load within the upper time bits already in TIME_SET_HI, so that more loads fit in a burst
+    task quick_load(longint unsigned value);
+      if (value[51:32] != lpa_phy_pkg::load_upper) fail($sformatf("stimulus: load of %0d leaves the upper time bits %0h", value, lpa_phy_pkg::load_upper));
+      reg_write(REG_TIME_SET_LO, value[31:0]);
+      reg_write(REG_CONTROL, CONTROL_TIME_LOAD);
+      wait_cycles(4);
+    endtask
+
+    // A burst of 450 recorded beats, one at every PHY edge, with forward loads of the time base inside it.
+    // FORCE comes before the loads when triggered is set, else after the burst. In the armed state five
+    // time marks for gaps never cost a record, and after a trigger two never do. Records must be dropped
+    // once the marks, with the one after ARM and the trigger record, number more than the queue's six.
+    task loads_in_burst(string where, int loads, bit triggered, bit quick = 1'b0);
+      string drop_list;
+      int beats;
+      int first_droppable;
+      int kept;
+      int marks;
+      bit [31:0] level;
+      bit [31:0] drops;
+      longint unsigned first_edge;
+      longint unsigned loaded_edge;
+      longint unsigned data_before;
+      longint unsigned drop_records_before;
+      longint unsigned unreported[4];
+
+      case_name(where);
+      beats = 450;
+      queue_start();
+      for (int c = 0; c < 4; c++) unreported[c] = 0;
+      arm();
+      port_log.delete();
+      data_before = lpa_model_pkg::data_received[0];
+      drop_records_before = lpa_model_pkg::subtype_seen[SUBTYPE_DROP];
+
+      // Set the upper time bits once for quick loads
+      if (quick) reg_write(REG_TIME_SET_HI, {12'd0, lpa_phy_pkg::load_upper});
+
+      note($sformatf("%0d data out beats on channel 0, %0d forward loads of the time base from edge N+30", beats, loads));
+      first_edge = lpa_phy_pkg::cycle + 1;
+      for (int i = 0; i < beats; i++) send(0, TYPE_DATA_OUT, 1, 4, 32'hDB00_0000 | 32'(i), 1, 0, -1, 0, 2);
+      while (lpa_phy_pkg::cycle < first_edge + 30) @(negedge clk);
+      if (triggered) force_trigger();
+      for (int load = 0; load < loads; load++) begin
+        if (quick) quick_load(lpa_phy_pkg::now_ns() + (64'd1 << 23));
+        else load_time(lpa_phy_pkg::now_ns() + (64'd1 << 23));
+      end
+      loaded_edge = lpa_phy_pkg::cycle;
+      wait_quiet(40);
+      if (!triggered) force_trigger();
+      wait_cycles(800);
+
+      // Check the stimulus
+      if (lpa_model_pkg::formed[0].size() != beats || lpa_model_pkg::formed[0][beats - 1].cycle - lpa_model_pkg::formed[0][0].cycle != beats - 1) begin
+        fail($sformatf("stimulus: %s: %0d beats, expected %0d on consecutive edges", where, lpa_model_pkg::formed[0].size(), beats));
+      end
+      if (time_jumps() != loads) fail($sformatf("stimulus: %s: %0d jumps of the time base among the records, expected %0d", where, time_jumps(), loads));
+      if (loaded_edge >= first_edge + longint'(beats) - 1) fail($sformatf("stimulus: %s: the loads end at edge N+%0d, after the burst", where, loaded_edge - first_edge));
+      if (triggered && trigger_cycles[$] >= lpa_model_pkg::formed[0][record_of_jump(1)].cycle) fail($sformatf("stimulus: %s: trig_out after the first load", where));
+
+      // Records, drop counts and counters
+      first_droppable = record_of_jump(triggered ? 3 : 6);
+      reg_read(channel_register(0, DROP_COUNT), drops);
+      reg_read(channel_register(0, HIST_LEVEL), level);
+      walk_port_log(where, beats, first_droppable, 1'b0, kept, marks, drop_list);
+      note($sformatf("%0d data records of %0d, %0d time marks, %0d drop count records counting %0d, DROP_COUNT %0d, HIST_LEVEL %0d, the queue may drop from record %0d",
+                     lpa_model_pkg::data_received[0] - data_before, beats, marks, lpa_model_pkg::subtype_seen[SUBTYPE_DROP] - drop_records_before,
+                     lpa_model_pkg::reported_drops[0], drops, level, first_droppable));
+      if (longint'(drops) != lpa_model_pkg::reported_drops[0]) begin
+        fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[0]));
+      end
+      if (kept + int'(drops) != beats) fail($sformatf("%s: %0d records kept and DROP_COUNT %0d, of %0d beats", where, kept, drops, beats));
+      if (first_droppable >= beats && drops != 0) fail($sformatf("%s: DROP_COUNT %0d, expected 0", where, drops));
+      if (1 + int'(triggered) + loads > 6 && drops == 0) fail($sformatf("%s: nothing dropped, though %0d time marks for gaps overflow the queue", where, loads));
+      if (level != 0) fail($sformatf("%s: HIST_LEVEL %0d after the drain", where, level));
+      lpa_model_pkg::check_drained(where, unreported);
+    endtask
+
+    // Records held back in the record former's queue by time marks and trigger records
+    task test_queue();
+      port_logging = 1'b1;
+      loads_in_burst("three_loads_armed", 3, 1'b0);
+      loads_in_burst("three_loads_triggered", 3, 1'b1);
+
+      // Lift the model's guard, because the queue may drop records while the history has room. The walk
+      // of the port log judges where those drops fall instead.
+      lpa_model_pkg::history_guard = 0;
+      loads_in_burst("eight_loads_armed", 8, 1'b0, 1'b1);
+      loads_in_burst("eight_loads_triggered", 8, 1'b1, 1'b1);
+      lpa_model_pkg::history_guard = 500;
+      full_history_gaps();
+      port_logging = 1'b0;
+      port_log.delete();
+    endtask
+
     // Copyback and status timing (design review S1)
     task review_copyback();
       case_name("review1 copyback");
@@ -3170,6 +3542,8 @@ module lpa_tb;
       records_out += (rec_valid == 2'b11) ? 2 : 1;
       if (window_open) window_records += (rec_valid == 2'b11) ? 2 : 1;
       lpa_model_pkg::transfer(rec_valid, rec_data, cycle);
+      if (port_logging && rec_valid[0]) port_log.push_back(rec_data[63:0]);
+      if (port_logging && rec_valid == 2'b11) port_log.push_back(rec_data[127:64]);
       if (credit_policy == CREDITS_AT_ONCE || credit_policy == CREDITS_SLOW) credits_due++;
     end
     if (window_open) window_cycles++;
@@ -3296,6 +3670,7 @@ module lpa_tb;
       "sequence": steps.test_sequence();
       "drops": begin
         steps.test_full_rate_trigger();
+        steps.test_queue();
         credit_limit = 16;
         steps.test_drops();
       end
