@@ -15,11 +15,12 @@ The four SRAMs lie along the north edge as two facing pairs, each with its pins
 towards a logic row between the two macros. The upper macro of a pair is placed
 R0 and the lower one MX, because the kit's two-port macros have all their pins
 on the bottom edge. The die-state pair sits at the west end, and its row is
-the taller one (237.6 um), because the update and forwarding logic of the
+the taller one (249.6 um), because the update and forwarding logic of the
 die-state pipeline is placed there. The history pair sits at the east end with
-a 72 um row, which holds the record former's queue and the history's write and
-read registers (a 60 um row overflowed in global routing once the queue held six
-entries). Every SRAM has a 10 um keep-out in which no row is left. Between the
+an 84 um row, which holds the record former's queue and the history's write and
+read registers. The row opens only at its west end, so its nets run east to west
+along it, and with the queue of six entries a 60 um or 72 um row overflowed in
+global routing near that end. Every SRAM has a 10 um keep-out in which no row is left. Between the
 pairs a gap of 321 um runs from the logic below them to the north edge.
 
 No route can cross an SRAM from south to north, since its Metal4 pins leave no

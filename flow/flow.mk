@@ -46,15 +46,16 @@ CHANNEL_ENV = \
 # The outline is sized for 53% utilization with scan flops, once the SRAMs
 # and their keep-outs are taken out (make utilization prints the height).
 # The history row holds the record former's queue and the history's write
-# and read registers. At 60 um its global routing overflowed in the tree
-# stage once the queue held six entries.
+# and read registers, and its nets run east to west to the row's one open
+# end. With the queue of six entries, its global routing overflowed near
+# that end in the tree stage at 60 um, and again in one of two runs at 72 um.
 CHANNEL_PIN_ZONE = 1400 1735
 CHANNEL_PIN_GROUPS = beat_ rec_ evt_ cfg_ cap_ sts_ chan_id clk rst_n scan_ test_mode
 CHANNEL_FLOORPLAN_ENV = \
   DIE_SIZE="1750 819" \
   CORE_MARGIN=10 \
   MACRO_KEEPOUT=10 \
-  HISTORY_ROW=72 \
+  HISTORY_ROW=84 \
   PIN_ZONE="$(CHANNEL_PIN_ZONE)" \
   PIN_GROUPS="$(CHANNEL_PIN_GROUPS)" \
   PORT_REACH=100 \
