@@ -2728,13 +2728,17 @@ module lpa_tb;
       lpa_model_pkg::check_drained("full_rate_trigger", unreported);
     endtask
 
-    // Channel 0 alone records every beat, and the receiver returns each of its 64 credits at once
-    task queue_start();
+    // The channels in the mask record every beat unchecked, and the receiver returns each of its 64 credits at once
+    task queue_start(bit [3:0] channels);
       credit_limit = 64;
       credit_policy = CREDITS_AT_ONCE;
       start_up();
-      channel_write(0, CHAN_CONTROL, 32'd0);
-      record_everything(0);
+      for (int c = 0; c < 4; c++) begin
+        if (channels[c]) begin
+          channel_write(c, CHAN_CONTROL, 32'd0);
+          record_everything(c);
+        end
+      end
     endtask
 
     // Wait for a clk edge at a fixed phase of apb_clk, which comes back every 40 cycles
@@ -2743,24 +2747,24 @@ module lpa_tb;
       while (lpa_phy_pkg::cycle % 40 != 0) @(negedge clk);
     endtask
 
-    // Forward jumps of 2^21 ns or more between channel 0's records since ARM
-    function int time_jumps();
+    // Forward jumps of 2^21 ns or more between a channel's records since ARM
+    function int time_jumps(int c);
       int count;
       count = 0;
-      for (int j = 1; j < lpa_model_pkg::formed[0].size(); j++) begin
-        if (((lpa_model_pkg::formed[0][j].stamp - lpa_model_pkg::formed[0][j - 1].stamp) & TIME_MASK) >= MARK_GAP) count++;
+      for (int j = 1; j < lpa_model_pkg::formed[c].size(); j++) begin
+        if (((lpa_model_pkg::formed[c][j].stamp - lpa_model_pkg::formed[c][j - 1].stamp) & TIME_MASK) >= MARK_GAP) count++;
       end
       return count;
     endfunction
 
     // Index of the record that brings the given jump, or the number formed if there are fewer
-    function int record_of_jump(int jump);
+    function int record_of_jump(int c, int jump);
       int count;
       int found;
       count = 0;
-      found = lpa_model_pkg::formed[0].size();
-      for (int j = 1; j < lpa_model_pkg::formed[0].size(); j++) begin
-        if (((lpa_model_pkg::formed[0][j].stamp - lpa_model_pkg::formed[0][j - 1].stamp) & TIME_MASK) >= MARK_GAP) begin
+      found = lpa_model_pkg::formed[c].size();
+      for (int j = 1; j < lpa_model_pkg::formed[c].size(); j++) begin
+        if (((lpa_model_pkg::formed[c][j].stamp - lpa_model_pkg::formed[c][j - 1].stamp) & TIME_MASK) >= MARK_GAP) begin
           count++;
           if (count == jump) found = j;
         end
@@ -2768,10 +2772,10 @@ module lpa_tb;
       return found;
     endfunction
 
-    // Channel 0's records at the port, as data out beats numbered in their low payload bits. Each number
+    // A channel's records at the port, as data out beats numbered in their low payload bits. Each number
     // missing from the data records must be counted by the drop count records since the last one, and none
     // may lie below first_droppable. With from_first set, numbering starts at the first record received.
-    function void walk_port_log(string where, int beats, int first_droppable, bit from_first, output int kept, output int marks, output string drop_list);
+    function void walk_port_log(string where, int c, int beats, int first_droppable, bit from_first, output int kept, output int marks, output string drop_list);
       bit [63:0] r;
       int expected;
       int index;
@@ -2785,16 +2789,16 @@ module lpa_tb;
       fails = 0;
       foreach (port_log[i]) begin
         r = port_log[i];
-        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_MARK) marks++;
-        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_DROP) begin
+        if (r[41:40] == 2'(c) && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_MARK) marks++;
+        if (r[41:40] == 2'(c) && r[39:37] == KIND_CONTROL && r[31:30] == SUBTYPE_DROP) begin
           pending += r[29:0];
           drop_list = {drop_list, $sformatf(" %0d", r[29:0])};
         end
-        if (r[41:40] == 2'd0 && r[39:37] == 3'd3) begin
+        if (r[41:40] == 2'(c) && r[39:37] == 3'd3) begin
           index = int'(r[15:0]);
           if (expected < 0) expected = from_first ? index : 0;
           if (index != expected + int'(pending) && fails < 4) begin
-            fail($sformatf("%s: channel 0 record %0d follows record %0d with drop counts of %0d between them", where, index, expected - 1, pending));
+            fail($sformatf("%s: channel %0d record %0d follows record %0d with drop counts of %0d between them", where, c, index, expected - 1, pending));
             fails++;
           end else if (pending != 0 && expected < first_droppable && fails < 4) begin
             fail($sformatf("%s: records %0d to %0d dropped, below record %0d, the first that the queue may drop", where, expected,
@@ -2806,14 +2810,16 @@ module lpa_tb;
           kept++;
         end
       end
-      if (expected + int'(pending) != beats) fail($sformatf("%s: channel 0 records end at %0d with %0d dropped after it, of %0d beats", where, expected - 1, pending, beats));
+      if (expected + int'(pending) != beats) begin
+        fail($sformatf("%s: channel %0d records end at %0d with %0d dropped after it, of %0d beats", where, c, expected - 1, pending, beats));
+      end
     endfunction
 
-    // Spacing of channel 0's kept records in a full history. A record kept right after a dropped one finds
+    // Spacing of a channel's kept records in a full history. A record kept right after a dropped one finds
     // the history and the entries on their way at 509, because one entry leaves every cycle. Its group then
     // keeps them full for as many edges as it has entries, so the next record kept is the first beat that
     // many edges later or after. The trigger group is left out, since the drain starts beside it.
-    function void check_full_spacing(string where, int beats);
+    function void check_full_spacing(string where, int c, int beats);
       bit [63:0] r;
       bit kept[];
       bit counted;
@@ -2830,7 +2836,7 @@ module lpa_tb;
       foreach (port_log[i]) begin
         r = port_log[i];
         index = int'(r[15:0]);
-        if (r[41:40] == 2'd0 && r[39:37] == 3'd3 && index < beats) kept[index] = 1'b1;
+        if (r[41:40] == 2'(c) && r[39:37] == 3'd3 && index < beats) kept[index] = 1'b1;
       end
       entries = 1;
       counted = 1'b0;
@@ -2841,26 +2847,26 @@ module lpa_tb;
       fails = 0;
       foreach (port_log[i]) begin
         r = port_log[i];
-        if (r[41:40] == 2'd0 && r[39:37] == KIND_CONTROL) begin
+        if (r[41:40] == 2'(c) && r[39:37] == KIND_CONTROL) begin
           entries++;
           if (r[31:30] == SUBTYPE_DROP) counted = 1'b1;
           if (r[31:30] == SUBTYPE_TRIGGER) trigger = 1'b1;
         end
-        if (r[41:40] == 2'd0 && r[39:37] == 3'd3) begin
+        if (r[41:40] == 2'(c) && r[39:37] == 3'd3) begin
           index = int'(r[15:0]);
           if (judged && index < beats) begin
-            due = lpa_model_pkg::formed[0][previous].cycle + longint'(previous_entries);
-            distance = lpa_model_pkg::formed[0][index].cycle - lpa_model_pkg::formed[0][previous].cycle;
-            if ((lpa_model_pkg::formed[0][index].cycle < due || lpa_model_pkg::formed[0][index - 1].cycle >= due) && fails < 4) begin
-              fail($sformatf("%s: record %0d kept %0d edges after record %0d, whose group of %0d entries was kept one entry below a full history",
-                             where, index, distance, previous, previous_entries));
+            due = lpa_model_pkg::formed[c][previous].cycle + longint'(previous_entries);
+            distance = lpa_model_pkg::formed[c][index].cycle - lpa_model_pkg::formed[c][previous].cycle;
+            if ((lpa_model_pkg::formed[c][index].cycle < due || lpa_model_pkg::formed[c][index - 1].cycle >= due) && fails < 4) begin
+              fail($sformatf("%s: channel %0d record %0d kept %0d edges after record %0d, whose group of %0d entries was kept one entry below a full history",
+                             where, c, index, distance, previous, previous_entries));
               fails++;
             end
           end
 
           // Judge the next record if this one follows a dropped record on the edge before
           judged = counted && !trigger && index > 0 && index < beats && !kept[index - 1] &&
-                   lpa_model_pkg::formed[0][index].cycle == lpa_model_pkg::formed[0][index - 1].cycle + 1;
+                   lpa_model_pkg::formed[c][index].cycle == lpa_model_pkg::formed[c][index - 1].cycle + 1;
           previous = index;
           previous_entries = entries;
           entries = 1;
@@ -2870,8 +2876,8 @@ module lpa_tb;
       end
     endfunction
 
-    // Edges after trig_out, from first to last, of channel 0's records at the port
-    function string kept_edges(longint unsigned trigger_edge, int beats, int first, int last);
+    // Edges after trig_out, from first to last, of a channel's records at the port
+    function string kept_edges(int c, longint unsigned trigger_edge, int beats, int first, int last);
       bit [63:0] r;
       int index;
       longint edge_after;
@@ -2880,8 +2886,8 @@ module lpa_tb;
       foreach (port_log[i]) begin
         r = port_log[i];
         index = int'(r[15:0]);
-        if (r[41:40] == 2'd0 && r[39:37] == 3'd3 && index < beats) begin
-          edge_after = longint'(lpa_model_pkg::formed[0][index].cycle) - longint'(trigger_edge);
+        if (r[41:40] == 2'(c) && r[39:37] == 3'd3 && index < beats) begin
+          edge_after = longint'(lpa_model_pkg::formed[c][index].cycle) - longint'(trigger_edge);
           if (edge_after >= first && edge_after <= last) edges = {edges, $sformatf(" %0d", edge_after)};
         end
       end
@@ -2889,16 +2895,18 @@ module lpa_tb;
     endfunction
 
     // A trigger into a full history with a recorded beat at every PHY edge, except one edge at each
-    // offset from 0 to 15 edges after trig_out in turn. A record is dropped here only for a full history.
-    // An edge without a beat adds nothing to the history, as a dropped record adds nothing, and a group that
-    // it delays by one edge finds one entry more room. The records kept after the gap therefore fall on the
-    // same edges wherever the gap lies, which every capture must show from edge 17 after trig_out on.
+    // offset from 0 to 15 edges after trig_out in turn, on channel 0 to 3 in turn. A record is dropped here
+    // only for a full history. An edge without a beat adds nothing to the history, as a dropped record adds
+    // nothing, and a group that it delays by one edge finds one entry more room. The records kept after the
+    // gap therefore fall on the same edges wherever the gap lies and on every channel, which every capture
+    // must show from edge 17 after trig_out on.
     task full_history_gaps();
       string where;
       string edges;
       string first_edges;
       string drop_list;
       string totals;
+      int c;
       int latency;
       int beats;
       int gap_index;
@@ -2916,8 +2924,8 @@ module lpa_tb;
       longint unsigned unreported[4];
 
       case_name("full_history_gaps");
-      queue_start();
-      for (int c = 0; c < 4; c++) unreported[c] = 0;
+      queue_start(4'hF);
+      for (int channel = 0; channel < 4; channel++) unreported[channel] = 0;
 
       // Time FORCE to trig_out from a fixed phase of apb_clk
       arm();
@@ -2930,10 +2938,11 @@ module lpa_tb;
 
       totals = "";
       for (int offset = 0; offset < 16; offset++) begin
-        where = $sformatf("full_history_gaps offset %0d", offset);
+        c = offset % 4;
+        where = $sformatf("full_history_gaps offset %0d channel %0d", offset, c);
         arm();
         port_log.delete();
-        data_before = lpa_model_pkg::data_received[0];
+        data_before = lpa_model_pkg::data_received[c];
 
         // Plan FORCE about 700 edges into the beats, at the measured phase
         first_edge = lpa_phy_pkg::cycle + 1;
@@ -2945,11 +2954,11 @@ module lpa_tb;
         beats = int'(trigger_edge + 60 - first_edge);
 
         // Hold the beat after the gap for one edge with a gap of 12 ns
-        for (int i = 0; i < beats; i++) send(0, TYPE_DATA_OUT, 1, 4, 32'hDC00_0000 | 32'(i), i == gap_index ? 12 : 1, 0, -1, 0, 2);
+        for (int i = 0; i < beats; i++) send(c, TYPE_DATA_OUT, 1, 4, 32'hDC00_0000 | 32'(i), i == gap_index ? 12 : 1, 0, -1, 0, 2);
 
         // Check the armed history is full
         while (lpa_phy_pkg::cycle < first_edge + 600) @(negedge clk);
-        reg_read(channel_register(0, HIST_LEVEL), level);
+        reg_read(channel_register(c, HIST_LEVEL), level);
         if (level != 510) fail($sformatf("%s: HIST_LEVEL %0d after 600 beats in the armed state, expected 510", where, level));
 
         // Trigger at the planned edge
@@ -2962,12 +2971,12 @@ module lpa_tb;
         wait_quiet(700);
 
         // Check the beats came at every edge but the gap
-        if (lpa_model_pkg::formed[0].size() != beats) begin
-          fail($sformatf("stimulus: %s: %0d records formed of %0d beats", where, lpa_model_pkg::formed[0].size(), beats));
+        if (lpa_model_pkg::formed[c].size() != beats) begin
+          fail($sformatf("stimulus: %s: %0d records formed of %0d beats", where, lpa_model_pkg::formed[c].size(), beats));
         end else begin
           for (int i = 0; i < beats && timing_ok; i++) begin
-            if (lpa_model_pkg::formed[0][i].cycle != first_edge + longint'(i) + (i >= gap_index ? 1 : 0)) begin
-              fail($sformatf("stimulus: %s: beat %0d in cycle %0d, planned for %0d", where, i, lpa_model_pkg::formed[0][i].cycle,
+            if (lpa_model_pkg::formed[c][i].cycle != first_edge + longint'(i) + (i >= gap_index ? 1 : 0)) begin
+              fail($sformatf("stimulus: %s: beat %0d in cycle %0d, planned for %0d", where, i, lpa_model_pkg::formed[c][i].cycle,
                              first_edge + longint'(i) + (i >= gap_index ? 1 : 0)));
               timing_ok = 1'b0;
             end
@@ -2977,23 +2986,23 @@ module lpa_tb;
         // Drain, then report drops at the tail with one more record
         flush_drops();
         wait_sent(where);
-        reg_read(channel_register(0, DROP_COUNT), drops);
-        reg_read(channel_register(0, HIST_LEVEL), level);
-        walk_port_log(where, beats, 0, 1'b1, kept, marks, drop_list);
-        check_full_spacing(where, beats);
-        edges = kept_edges(trigger_cycles[$], beats, 17, 60);
+        reg_read(channel_register(c, DROP_COUNT), drops);
+        reg_read(channel_register(c, HIST_LEVEL), level);
+        walk_port_log(where, c, beats, 0, 1'b1, kept, marks, drop_list);
+        check_full_spacing(where, c, beats);
+        edges = kept_edges(c, trigger_cycles[$], beats, 17, 60);
         if (offset == 0) begin
           first_edges = edges;
           note($sformatf("records kept at edges%s after trig_out", edges));
         end else if (edges != first_edges) begin
           fail($sformatf("%s: records kept at edges%s after trig_out, at offset 0 at%s", where, edges, first_edges));
         end
-        note($sformatf("offset %0d: gap at trig_out + %0d, %0d data records of %0d beats, %0d time marks, DROP_COUNT %0d, drop counts%s",
-                       offset, gap_edge - trigger_cycles[$], lpa_model_pkg::data_received[0] - data_before, beats, marks, drops, drop_list));
+        note($sformatf("offset %0d on channel %0d: gap at trig_out + %0d, %0d data records of %0d beats, %0d time marks, DROP_COUNT %0d, drop counts%s",
+                       offset, c, gap_edge - trigger_cycles[$], lpa_model_pkg::data_received[c] - data_before, beats, marks, drops, drop_list));
         totals = {totals, $sformatf(" %0d", drops)};
         if (drops == 0) fail($sformatf("%s: nothing dropped after a trigger into a full history", where));
-        if (longint'(drops) != lpa_model_pkg::reported_drops[0]) begin
-          fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[0]));
+        if (longint'(drops) != lpa_model_pkg::reported_drops[c]) begin
+          fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[c]));
         end
         if (level != 0) fail($sformatf("%s: HIST_LEVEL %0d after the drain", where, level));
         lpa_model_pkg::check_drained(where, unreported);
@@ -3009,11 +3018,11 @@ module lpa_tb;
       wait_cycles(4);
     endtask
 
-    // A burst of 450 recorded beats, one at every PHY edge, with forward loads of the time base inside it.
-    // FORCE comes before the loads when triggered is set, else after the burst. In the armed state five
-    // time marks for gaps never cost a record, and after a trigger two never do. Records must be dropped
-    // once the marks, with the one after ARM and the trigger record, number more than the queue's six.
-    task loads_in_burst(string where, int loads, bit triggered, bit quick = 1'b0);
+    // A burst of 450 recorded beats on one channel, one at every PHY edge, with forward loads of the time
+    // base inside it. FORCE comes before the loads when triggered is set, else after the burst. In the armed
+    // state five time marks for gaps never cost a record, and after a trigger two never do. Records must be
+    // dropped once the marks, with the one after ARM and the trigger record, number more than the queue's six.
+    task loads_in_burst(string where, int c, int loads, bit triggered, bit quick = 1'b0);
       string drop_list;
       int beats;
       int first_droppable;
@@ -3029,19 +3038,19 @@ module lpa_tb;
 
       case_name(where);
       beats = 450;
-      queue_start();
-      for (int c = 0; c < 4; c++) unreported[c] = 0;
+      queue_start(4'b0001 << c);
+      for (int channel = 0; channel < 4; channel++) unreported[channel] = 0;
       arm();
       port_log.delete();
-      data_before = lpa_model_pkg::data_received[0];
+      data_before = lpa_model_pkg::data_received[c];
       drop_records_before = lpa_model_pkg::subtype_seen[SUBTYPE_DROP];
 
       // Set the upper time bits once for quick loads
       if (quick) reg_write(REG_TIME_SET_HI, {12'd0, lpa_phy_pkg::load_upper});
 
-      note($sformatf("%0d data out beats on channel 0, %0d forward loads of the time base from edge N+30", beats, loads));
+      note($sformatf("%0d data out beats on channel %0d, %0d forward loads of the time base from edge N+30", beats, c, loads));
       first_edge = lpa_phy_pkg::cycle + 1;
-      for (int i = 0; i < beats; i++) send(0, TYPE_DATA_OUT, 1, 4, 32'hDB00_0000 | 32'(i), 1, 0, -1, 0, 2);
+      for (int i = 0; i < beats; i++) send(c, TYPE_DATA_OUT, 1, 4, 32'hDB00_0000 | 32'(i), 1, 0, -1, 0, 2);
       while (lpa_phy_pkg::cycle < first_edge + 30) @(negedge clk);
       if (triggered) force_trigger();
       for (int load = 0; load < loads; load++) begin
@@ -3054,23 +3063,23 @@ module lpa_tb;
       wait_cycles(800);
 
       // Check the stimulus
-      if (lpa_model_pkg::formed[0].size() != beats || lpa_model_pkg::formed[0][beats - 1].cycle - lpa_model_pkg::formed[0][0].cycle != beats - 1) begin
-        fail($sformatf("stimulus: %s: %0d beats, expected %0d on consecutive edges", where, lpa_model_pkg::formed[0].size(), beats));
+      if (lpa_model_pkg::formed[c].size() != beats || lpa_model_pkg::formed[c][beats - 1].cycle - lpa_model_pkg::formed[c][0].cycle != beats - 1) begin
+        fail($sformatf("stimulus: %s: %0d beats, expected %0d on consecutive edges", where, lpa_model_pkg::formed[c].size(), beats));
       end
-      if (time_jumps() != loads) fail($sformatf("stimulus: %s: %0d jumps of the time base among the records, expected %0d", where, time_jumps(), loads));
+      if (time_jumps(c) != loads) fail($sformatf("stimulus: %s: %0d jumps of the time base among the records, expected %0d", where, time_jumps(c), loads));
       if (loaded_edge >= first_edge + longint'(beats) - 1) fail($sformatf("stimulus: %s: the loads end at edge N+%0d, after the burst", where, loaded_edge - first_edge));
-      if (triggered && trigger_cycles[$] >= lpa_model_pkg::formed[0][record_of_jump(1)].cycle) fail($sformatf("stimulus: %s: trig_out after the first load", where));
+      if (triggered && trigger_cycles[$] >= lpa_model_pkg::formed[c][record_of_jump(c, 1)].cycle) fail($sformatf("stimulus: %s: trig_out after the first load", where));
 
       // Records, drop counts and counters
-      first_droppable = record_of_jump(triggered ? 3 : 6);
-      reg_read(channel_register(0, DROP_COUNT), drops);
-      reg_read(channel_register(0, HIST_LEVEL), level);
-      walk_port_log(where, beats, first_droppable, 1'b0, kept, marks, drop_list);
+      first_droppable = record_of_jump(c, triggered ? 3 : 6);
+      reg_read(channel_register(c, DROP_COUNT), drops);
+      reg_read(channel_register(c, HIST_LEVEL), level);
+      walk_port_log(where, c, beats, first_droppable, 1'b0, kept, marks, drop_list);
       note($sformatf("%0d data records of %0d, %0d time marks, %0d drop count records counting %0d, DROP_COUNT %0d, HIST_LEVEL %0d, the queue may drop from record %0d",
-                     lpa_model_pkg::data_received[0] - data_before, beats, marks, lpa_model_pkg::subtype_seen[SUBTYPE_DROP] - drop_records_before,
-                     lpa_model_pkg::reported_drops[0], drops, level, first_droppable));
-      if (longint'(drops) != lpa_model_pkg::reported_drops[0]) begin
-        fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[0]));
+                     lpa_model_pkg::data_received[c] - data_before, beats, marks, lpa_model_pkg::subtype_seen[SUBTYPE_DROP] - drop_records_before,
+                     lpa_model_pkg::reported_drops[c], drops, level, first_droppable));
+      if (longint'(drops) != lpa_model_pkg::reported_drops[c]) begin
+        fail($sformatf("%s: DROP_COUNT %0d, drop count records count %0d", where, drops, lpa_model_pkg::reported_drops[c]));
       end
       if (kept + int'(drops) != beats) fail($sformatf("%s: %0d records kept and DROP_COUNT %0d, of %0d beats", where, kept, drops, beats));
       if (first_droppable >= beats && drops != 0) fail($sformatf("%s: DROP_COUNT %0d, expected 0", where, drops));
@@ -3079,18 +3088,24 @@ module lpa_tb;
       lpa_model_pkg::check_drained(where, unreported);
     endtask
 
-    // Records held back in the record former's queue by time marks and trigger records
-    task test_queue();
-      port_logging = 1'b1;
-      loads_in_burst("three_loads_armed", 3, 1'b0);
-      loads_in_burst("three_loads_triggered", 3, 1'b1);
+    // Forward loads inside a burst on one channel, within the queue's bound and beyond it
+    task loads_on_channel(int c);
+      loads_in_burst($sformatf("three_loads_armed channel %0d", c), c, 3, 1'b0);
+      loads_in_burst($sformatf("three_loads_triggered channel %0d", c), c, 3, 1'b1);
 
       // Lift the model's guard, because the queue may drop records while the history has room. The walk
-      // of the port log judges where those drops fall instead.
+      // of the port log judges where those drops fall instead. Keep both stores out of any loop, because
+      // with the cases in a loop between them, the first store was lost in the Verilator 5.046 build.
       lpa_model_pkg::history_guard = 0;
-      loads_in_burst("eight_loads_armed", 8, 1'b0, 1'b1);
-      loads_in_burst("eight_loads_triggered", 8, 1'b1, 1'b1);
+      loads_in_burst($sformatf("eight_loads_armed channel %0d", c), c, 8, 1'b0, 1'b1);
+      loads_in_burst($sformatf("eight_loads_triggered channel %0d", c), c, 8, 1'b1, 1'b1);
       lpa_model_pkg::history_guard = 500;
+    endtask
+
+    // Records held back in the record former's queue by time marks and trigger records, on every channel
+    task test_queue();
+      port_logging = 1'b1;
+      for (int c = 0; c < 4; c++) loads_on_channel(c);
       full_history_gaps();
       port_logging = 1'b0;
       port_log.delete();
