@@ -15,7 +15,7 @@ The four SRAMs lie along the north edge as two facing pairs, each with its pins
 towards a logic row between the two macros. The upper macro of a pair is placed
 R0 and the lower one MX, because the kit's two-port macros have all their pins
 on the bottom edge. The die-state pair sits at the west end, and its row is
-the taller one (249.6 um), because the update and forwarding logic of the
+the taller one (225.6 um), because the update and forwarding logic of the
 die-state pipeline is placed there. The history pair sits at the east end with
 an 84 um row, which holds the record former's queue and the history's write and
 read registers. The row opens only at its west end, so its nets run east to west

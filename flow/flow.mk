@@ -49,6 +49,9 @@ CHANNEL_ENV = \
 # and read registers, and its nets run east to west to the row's one open
 # end. With the queue of six entries, its global routing overflowed near
 # that end in the tree stage at 60 um, and again in one of two runs at 72 um.
+# The die-state row keeps its height: 24 um taller, it left the die-state
+# update split across its lower SRAM, with a wire round the macro on a path
+# of about 7 ns.
 CHANNEL_PIN_ZONE = 1400 1735
 CHANNEL_PIN_GROUPS = beat_ rec_ evt_ cfg_ cap_ sts_ chan_id clk rst_n scan_ test_mode
 CHANNEL_FLOORPLAN_ENV = \
@@ -56,6 +59,7 @@ CHANNEL_FLOORPLAN_ENV = \
   CORE_MARGIN=10 \
   MACRO_KEEPOUT=10 \
   HISTORY_ROW=84 \
+  DIE_STATE_ROW=225.6 \
   PIN_ZONE="$(CHANNEL_PIN_ZONE)" \
   PIN_GROUPS="$(CHANNEL_PIN_GROUPS)" \
   PORT_REACH=100 \

@@ -49,8 +49,8 @@ if { [llength $die_state] != 2 || [llength $history] != 2 } {
 # Place the SRAMs as two facing pairs along the outer edge
 # The SRAM pins lie on the bottom edge of the unrotated macro. The upper macro
 # of each pair keeps R0 and the lower one is mirrored (MX), so their pins face
-# a logic row between them. Both pairs end at the same height, which leaves the
-# die-state row the taller, for the update and forwarding logic.
+# a logic row between them, HISTORY_ROW and DIE_STATE_ROW (um) high. The
+# die-state row is the taller, for the update and forwarding logic.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -62,16 +62,17 @@ set die_state_master [[lindex $die_state 0] getMaster]
 set die_state_height [expr {double([$die_state_master getHeight]) / $dbu}]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set history_left [expr {floor(($core_right - $history_width) / $site_width) * $site_width}]
-set pair_bottom [expr {$core_top - 2 * $history_height - $::env(HISTORY_ROW)}]
+set history_bottom [expr {$core_top - 2 * $history_height - $::env(HISTORY_ROW)}]
+set die_state_bottom [expr {$core_top - 2 * $die_state_height - $::env(DIE_STATE_ROW)}]
 
 place_macro -macro_name [[lindex $die_state 0] getName] -exact \
   -location [list $core_left [expr {$core_top - $die_state_height}]] -orientation R0
 place_macro -macro_name [[lindex $die_state 1] getName] -exact \
-  -location [list $core_left $pair_bottom] -orientation MX
+  -location [list $core_left $die_state_bottom] -orientation MX
 place_macro -macro_name [[lindex $history 0] getName] -exact \
   -location [list $history_left [expr {$core_top - $history_height}]] -orientation R0
 place_macro -macro_name [[lindex $history 1] getName] -exact \
-  -location [list $history_left $pair_bottom] -orientation MX
+  -location [list $history_left $history_bottom] -orientation MX
 foreach inst [concat $die_state $history] {
   set box [$inst getBBox]
   puts [format "floorplan: %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
