@@ -407,6 +407,17 @@ before the clock tree and routing, and read "not run".
      - 2 router markers after the ECO, 0 antenna violations
      - as channel-route-8
      - channel-route-11.rst
+   * - channel-route-12
+     - partition
+     - 831179b (six-entry queue), flow of 22e96b3 (84 um history row, Metal5 kept off the SRAM edges), stages at 10 threads
+     - global route, failed its setup gate (tries with a 60 and a 72 um row stopped in the tree stage on congestion)
+     - -0.655 after the global route stage's repair (die-state update split across its lower SRAM)
+     - -10.96
+     - +0.147 slow, +0.051 fast after the global route stage's repair
+     - 0
+     - not run
+     - 917,901 at synthesis with the SRAMs (897,982 with the three-entry queue)
+     - channel-route-12.rst
 
 make signoff
 ------------
