@@ -15,9 +15,10 @@ run channel-route-6, the two levels that ``make signoff`` built from a clean
 checkout of commit 373ead7. What the ports and registers do is given in the
 Lifeline-PA interface.
 
-That layout predates three repairs of the design: the record former's queue
-(Lifeline-PA specification, section Units), timing on the kit's Liberty
-revision 0.1.4, and the partition's Metal5 straps. The repaired design is not
+That layout predates four repairs of the design: the record former's queue
+ahead of the history, with its drop rule (Lifeline-PA interface, section
+Capture, and Lifeline-PA specification, section Units), timing on the kit's
+Liberty revision 0.1.4, and the partition's Metal5 straps. The repaired design is not
 yet laid out, so the figures below describe the
 earlier design and are to be renewed from its layout. In that run the
 partition's ``signoff run`` read SIGNOFF PASS, ``make flat-timing`` passed
