@@ -84,13 +84,17 @@ at (386, 257) um and drives 0.101 pF and 0.144 pF round the macro. The
 placement estimates such a net as a straight line across the SRAM, so
 neither timing-driven placement nor the repairs see the detour.
 
-Two tries that were not kept
-----------------------------
+Tries that were not kept
+------------------------
 
 * Moving each register whose failing input's driver lies across an SRAM to
   that driver's side, in the global route stage, if its output had 1 ns to
   spare: 4 registers moved, and the stage ended at -0.693 ns, since the
   gates of the cone stayed split.
+* A region for the 10,466 die-state cells over the die-state row and the
+  gap between the pairs, which other cells could share: global placement
+  diverged (reverted to an overflow of 0.195) and detailed placement could
+  not place ``u_die_state/stage3[60]`` (DPL-0017).
 * A 60 um history row with the pair 20 um from the east edge, so that the
   row opens at both ends: the tree stage's global routing overflowed in 17
   routing cells of the row, at both ends (``capacity:12 usage:13``), with
