@@ -9,28 +9,10 @@ failed=0
 failures=()
 
 # run one named check and count its result
-check() {
-  local name="$1"
-  shift
-  local log="build/ci/${name}.log"
-  mkdir -p build/ci
-  echo "ci: ${name}: running"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: ${name}: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: ${name}: FAILED in $((SECONDS - start)) s, last lines of ${log}:"
-    tail -n 40 "$log" | sed 's/^/    /'
-  fi
-}
-
-# run a named check that may end only in the listed fault
-# The check still runs in full and prints its faults. It counts as passed
-# only if every FAIL line it prints starts with the listed text, which names
-# a miss recorded in signoff/pending and the README.
+# With a listed text, the check may also end in that fault alone: it still
+# runs in full and prints its faults, and counts as passed only if every
+# FAIL line that it prints starts with the listed text, which names a miss
+# recorded in signoff/pending and the README.
 check_listed() {
   local name="$1"
   local listed="$2"
@@ -42,7 +24,7 @@ check_listed() {
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: ${name}: passed in $((SECONDS - start)) s"
-  elif grep -q '^FAIL' "$log" && ! grep '^FAIL' "$log" | grep -qv "^${listed}"; then
+  elif [ -n "$listed" ] && grep -q '^FAIL' "$log" && ! grep '^FAIL' "$log" | grep -qv "^${listed}"; then
     passed=$((passed + 1))
     echo "ci: ${name}: passed in $((SECONDS - start)) s with the listed miss:"
     grep '^FAIL' "$log" | sed 's/^/    /'
@@ -52,6 +34,12 @@ check_listed() {
     echo "ci: ${name}: FAILED in $((SECONDS - start)) s, last lines of ${log}:"
     tail -n 40 "$log" | sed 's/^/    /'
   fi
+}
+
+check() {
+  local name="$1"
+  shift
+  check_listed "$name" "" "$@"
 }
 
 check lock signoff lock
