@@ -34,6 +34,22 @@ die-state pair at the west end, the nets that cross from the window to the
 die-state row are registered stages with a whole cycle each: the decoder to
 the read address, the record to the history, and the event outputs.
 
+The placer and the clock tree builder estimate a net as a straight line
+across an SRAM, so both stages are told about the walls. Global placement
+keeps the die state's three 52-bit time subtractions, with their result
+registers and the stored change times (about 2,300 cells), in a square
+region below the lower die-state SRAM at its east end, sized at the
+placement density. Their results are registered, so only those registers'
+outputs go round the macro into the row. Left free, the placer split the
+subtractions between the row and the rows below, and wires round the macro
+on paths of 7 ns of logic missed setup by 0.66 ns at global route. The
+region serves global placement only. Before the clock tree is built, the
+clock pins inside each pair's row and the pair's own clock pins are moved to
+a buffer at the row's open end, and the tree builder builds and balances
+their tree below it. Without that buffer, a branch below the lower
+die-state SRAM fed the SRAM capture registers in the row round the macro,
+1.1 ns after the other registers of the row.
+
 All ports lie on the south edge between 1400 and 1735 um from the west edge,
 the end that faces the channel, in groups by interface from west to east:
 ``beat_*``, ``rec_*``, ``evt_*``, ``cfg_*``, ``cap_*``, ``sts_*``, ``chan_id``,

@@ -19,6 +19,75 @@ set_dont_use $::env(DONT_USE)
 free_scan_enable 0
 
 
+# Feed the row of each SRAM pair from its open end
+# No route crosses an SRAM, so a branch that joins sinks in a pair's row
+# with sinks below the pair runs round the lower macro. Such a branch
+# clocked the die state's SRAM capture registers 1.1 ns after the update
+# registers in the same row (channel-route-13). The row's sinks and the
+# pair's clock pins get a buffer of their own at the row's open end, and the
+# tree builder builds their tree below it and balances it with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set row_buffer_master [[ord::get_db] findMaster $::env(ROW_CLOCK_BUFFER)]
+set pairs {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    dict lappend pairs [[$inst getMaster] getName] $inst
+  }
+}
+foreach {master macros} $pairs {
+  if { [llength $macros] != 2 } {
+    error "cts: expected two $master macros, found [llength $macros]"
+  }
+  lassign $macros lower upper
+  if { [$lower getOrient] eq "R0" } {
+    lassign $macros upper lower
+  }
+  if { [$lower getOrient] ne "MX" || [$upper getOrient] ne "R0" } {
+    error "cts: the $master pair is not an upper R0 and a lower MX macro"
+  }
+  set left [[$lower getBBox] xMin]
+  set right [[$lower getBBox] xMax]
+  set bottom [[$lower getBBox] yMax]
+  set top [[$upper getBBox] yMin]
+  set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+  if { $left - [$core xMin] < [$core xMax] - $right } {
+    set mouth_x [expr {$right + $keepout}]
+  } else {
+    set mouth_x [expr {$left - $keepout - [$row_buffer_master getWidth]}]
+  }
+  set mouth_y [expr {($bottom + $top) / 2}]
+
+  set name [regsub -all {[^A-Za-z0-9]+} [lindex [split [$lower getName] /.] 0] _]
+  set row_net [odb::dbNet_create $block clk_row_$name]
+  $row_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $row_buffer_master clkbuf_row_$name]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $row_net
+  $buffer setLocation $mouth_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst eq $buffer } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if { $inst in [list $lower $upper] || ($x > $left && $x < $right && $y > $bottom && $y < $top) } {
+      $iterm disconnect
+      $iterm connect $row_net
+      incr moved
+    }
+  }
+  puts [format "cts: %d clock pins of the %s row fed from (%.1f, %.1f)" $moved $name \
+    [expr {double($mouth_x) / $dbu}] [expr {double($mouth_y) / $dbu}]]
+}
+detailed_placement
+
 # Build the tree
 # A leaf takes at most CTS_CLUSTER_SIZE sinks, and the trunk is buffered
 # every CTS_BUF_DISTANCE, because the fanout limit of 8 binds clock nets too.

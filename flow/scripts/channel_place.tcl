@@ -152,7 +152,69 @@ buffer_ports
 # Left to the timing-driven placer, they loaded six SRAM outputs over their
 # 64 fF limit in sign-off, up to 82.6 fF (run channel-route-1).
 fix_capture_flops $::env(CAPTURE_REACH)
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Keep the die state's time subtractions together below its lower SRAM
+# The placer estimates a net as a straight line across an SRAM, and it split
+# these 52-bit subtractions between the die-state row and the rows below the
+# macro, so that wires ran round it on paths of about 7 ns. The differences
+# are registered, so only the registers' outputs need to reach the row. A
+# region holds the subtractions' logic, their result registers and the
+# stored change times during global placement.
+set times_ends [get_pins -hierarchical {u_die_state/newer_elapsed*/D
+  u_die_state/written_elapsed*/D u_die_state/stored_change_elapsed*/D}]
+if { [llength $times_ends] != 156 } {
+  error "place: expected 156 time difference registers, found [llength $times_ends]"
+}
+set lower_sram {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_2P_256x32* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX" } {
+    set lower_sram $inst
+  }
+}
+if { $lower_sram eq {} } {
+  error "place: no lower die-state SRAM"
+}
+set sram_box [$lower_sram getBBox]
+set times_cells {}
+set times_area 0.0
+foreach cell [get_fanin -to $times_ends -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if { [$master isSequential]
+       && ![regexp {^u_die_state/(newer_elapsed|written_elapsed|stored_change_elapsed|change_time_q)\[} [$inst getName]] } {
+    continue
+  }
+  lappend times_cells $inst
+  set times_area [expr {$times_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Draw the region as a square at the placement density, in the corner below
+# the SRAM nearest the gap between the pairs
+# The placer keeps other cells out of a region's area, so a region over all
+# the rows below the SRAM left the rest of the partition at 78%. The placer
+# counts the cells a third larger than their outlines (25,844 um2 for
+# 19,525 um2), so the square allows for that.
+set side [expr {round(sqrt(1.35 * $times_area / $::env(PLACE_DENSITY)) * $dbu)}]
+set times_top [expr {[$sram_box yMin] - round($::env(MACRO_KEEPOUT) * $dbu)}]
+set times_region [odb::dbRegion_create $block die_state_times]
+odb::dbBox_create $times_region [expr {[$sram_box xMax] - $side}] [expr {$times_top - $side}] \
+  [$sram_box xMax] $times_top
+$times_region setRegionType INCLUSIVE
+set times_group [odb::dbGroup_create $times_region die_state_times]
+foreach inst $times_cells {
+  $times_group addInst $inst
+}
+set members [llength $times_cells]
+puts [format "place: %d cells of the die state's time subtractions (%.0f um2) kept in a %.0f um square below its lower SRAM" \
+  $members $times_area [expr {double($side) / $dbu}]]
+
+# Weight the nets for timing late in placement
+# At the default overflows the first weighting ran while the region's cells
+# were still bunched, and its buffering stopped on an internal error
+# (RSZ-2008, wire step options empty), in two runs on two different nets.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {30 15}
+odb::dbGroup_destroy $times_group
+odb::dbRegion_destroy $times_region
 
 # Repair slew, capacitance and fanout, then legalize
 # Capacitance is held CAP_MARGIN percent below the kit's 0.3 pF, so that
