@@ -421,12 +421,12 @@ before the clock tree and routing, and read "not run".
    * - channel-route-13
      - partition
      - 831179b, flow of 1f1292a (region for the die state's time subtractions, clock buffer at each SRAM row's open end), placement at 7 threads, tree stage at 8, later stages at 14
-     - global route passed its gate of -0.35 ns; detailed routing running at this record's commit
+     - detailed routing, stopped on 21 router markers against its limit of 20 (all in the port window) and 1 antenna
      - -0.324 after the global route stage's repair (45 levels of die-state logic within its row)
      - -2.16
      - +0.160 slow, +0.033 fast after the global route stage's repair
      - 0
-     - not run
+     - 21 router markers after 30 iterations (3 h 36 min), 1 antenna
      - 917,901 at synthesis with the SRAMs
      - channel-route-13.rst
 

@@ -94,9 +94,35 @@ and capture. The stage's gate was raised from -0.30 to -0.35 ns for such
 logic-deep paths, which channel-route-6 showed to gain about 0.25 ns from
 global route to sign-off. The ECO stage repairs what is left.
 
-Not yet run
------------
+Detailed routing
+----------------
 
-At this record's commit the detailed routing stage was running. Its
-result, the ECO, final and views stages, the partition's sign-off and the
-top are not in this record.
+The route stage's thirty iterations took 3 h 36 min at 14 threads (about
+5 to 6 minutes each, on 1.4 to 2 cores, against 1 h 8 min for
+channel-route-10). The count fell to 118 by the 12th iteration, held there
+through the 18th, and ended at 21, one over the stage's limit of 20, so the
+stage stopped and wrote ``5_2_route-failed.odb``::
+
+    Number of violations: 24041 12249 10917 3328 1883 1629 1242 1031 860 782
+                          574 385 210 147 118 118 118 118 118 112 110 ... 21
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing        9      0      1      0
+    Short                9      1      0      1
+    route: 0 unrouted nets, 21 router violations, 1 antenna violations
+
+All 21 markers lie in the port window, at x = 1500 to 1650 um and y = 50 to
+150 um, 18 of them on Metal2, on the nets of port registers and their
+buffers (``rec_data[5]`` and ``_06265_`` five times each). None lies in the
+die-state region or at the rows' clock buffers. The antenna is on
+``cap_time[38]`` at a hold buffer's input. The slowness was not read
+further: the router's log gives no location for its slow regions.
+
+Not run
+-------
+
+The ECO, final and views stages, the partition's sign-off and the top. The
+waiting ``make signoff`` did not start, since the route stage wrote no
+``5_2_route.odb``. The next step is the port window's 21 markers: either the
+ECO stage, which routes the nets of a few markers again in a session of its
+own, is given them (the route stage's limit), or the window's crowding is
+read on the failed database first.
