@@ -27,6 +27,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Count the buffers of the design
+proc count_buffers { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Find the register of every port
 # An output counts as registered when a flop drives it, and an input when its
 # only loads are one or two flops. Scan chains are not stitched yet.
@@ -142,10 +153,7 @@ set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
   -scan_out_name_pattern {scan_out[{}]}
 execute_dft_plan
 
-# Isolate the ports and place
-# Placement weights the nets of failing paths. Without the weights, repair
-# left about a nanosecond of buffers on the die state's paths from the SRAM
-# capture registers.
+# Isolate the ports for global placement
 buffer_ports
 
 # Fix the flops that an SRAM output drives beside their pins
@@ -209,12 +217,50 @@ puts [format "place: %d cells of the die state's time subtractions (%.0f um2) ke
   $members $times_area [expr {double($side) / $dbu}]]
 
 # Weight the nets for timing late in placement
+# Placement weights the nets of failing paths. Without the weights, repair
+# left about a nanosecond of buffers on the die state's paths from the SRAM
+# capture registers.
 # At the default overflows the first weighting ran while the region's cells
 # were still bunched, and its buffering stopped on an internal error
 # (RSZ-2008, wire step options empty), in two runs on two different nets.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {30 15}
 odb::dbGroup_destroy $times_group
 odb::dbRegion_destroy $times_region
+
+# Take the buffers off the registered ports
+# Each port register lies next to its pin and drives or loads it directly,
+# sized up in its reserved width where the port needs it. With a buffer on
+# each port, the buffers stood in a row above the register band, every port
+# net crossed the band twice between its pin and its register, and the
+# router's last markers of channel-route-8 to channel-route-14 lay along the
+# top of the band. The scan ports keep their buffers, where the stitch stage
+# finds the ends of the chains. The buffers are taken off after global
+# placement, whose spreading with them is kept: taken off before it, the
+# placement moved so that the tree stage's global routing overflowed where
+# the die state's time region meets the east end of the lower die-state
+# SRAM (channel-route-15). remove_buffers takes every buffer of the design
+# when its argument names none, so each name is checked first.
+set port_buffers {}
+dict for {name instances} $port_registers {
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if { [llength $iterms] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
+    error "place: port $name has no buffer of its own"
+  }
+  lappend port_buffers [$buffer getName]
+}
+set buffers_before [count_buffers]
+remove_buffers {*}$port_buffers
+set removed [expr {$buffers_before - [count_buffers]}]
+if { $removed != [llength $port_buffers] } {
+  error "place: remove_buffers took $removed buffers for [llength $port_buffers] registered ports"
+}
+foreach name $port_buffers {
+  if { [$block findInst $name] ne "NULL" } {
+    error "place: the port buffer $name is still in place"
+  }
+}
+puts "place: $removed buffers taken off the registered ports"
 
 # Repair slew, capacitance and fanout, then legalize
 # Capacitance is held CAP_MARGIN percent below the kit's 0.3 pF, so that
