@@ -94,8 +94,12 @@ CHANNEL_DRT_ENV = \
   RCX_RULES=$(CHANNEL_RCX_RULES)
 
 # Timing fixes on the routed database
+# The ECO's routing stops after ECO_ROUTE_ITERATIONS, and routes again round
+# the markers left, up to ECO_REROUTE_ROUNDS times.
 CHANNEL_ECO_ENV = \
   REROUTE_REACH=20 \
+  ECO_ROUTE_ITERATIONS=8 \
+  ECO_REROUTE_ROUNDS=3 \
   SPLIT_BUFFER=sg13g2_buf_8 \
   SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
   FAST_LIBS="$(CHANNEL_FAST_LIBS)" \

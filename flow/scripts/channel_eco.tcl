@@ -153,10 +153,27 @@ check_supplies
 
 # Route the changed nets
 set blockages [clear_violations $stage_dir/5_2_route_drc.rpt]
-set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1]
+set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+
+# Route again round the markers that are left
+# With only the changed nets free, the router can stay on markers where the
+# cells are dense: channel-route-15's ECO routing held 69 markers at the
+# east end of the lower die-state SRAM from its fifth iteration on, where
+# the route stage, with every net free, had left none. Each round takes the
+# wires off every net within REROUTE_REACH of a marker and routes again.
+for {set round 1} {$round <= $::env(ECO_REROUTE_ROUNDS) && [drt::detailed_route_num_drvs] > 0} {incr round} {
+  puts "eco: [drt::detailed_route_num_drvs] router markers left, routing round $round round them"
+  file copy -force $stage_dir/5_3_eco_drc.rpt $stage_dir/5_3_eco_drc_round$round.rpt
+  set blockages [clear_violations $stage_dir/5_3_eco_drc_round$round.rpt]
+  detailed_route {*}$route_args
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if { [check_antennas] == 0 } {
