@@ -57,7 +57,14 @@ the end that faces the channel, in groups by interface from west to east:
 further west, because a mirrored east copy's window must end short of egress
 lane 0 at the top. The placement stage puts each port register at the free
 place nearest its pin and fixes it there, and fails if one lies more than
-100 um from its pin (measured along x plus y). Signals route on Metal2 to
+100 um from its pin (measured along x plus y). Placement leaves no buffer
+between a port register and its pin: it buffers every port while it spreads
+the cells and then takes the registered ports' buffers off, since a row of
+buffers above the register band made every port net cross the band twice
+and held the router's last markers in the window. The ports without a
+register of their own (the scan ports, ``rst_n``, ``scan_en`` and
+``test_mode``) keep their buffers. Hold repair later puts a delay cell
+between an input pin and its register where the input's hold needs it. Signals route on Metal2 to
 Metal5. Over each SRAM, signals keep off Metal5 within 12 um of its north and
 south edges. Metal4 is blocked over the macro, so a Metal5 track between two of
 its straps can be reached only from the straps' ends, and a global route that

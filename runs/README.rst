@@ -440,6 +440,17 @@ before the clock tree and routing, and read "not run".
      - 21 router markers after 30 iterations (3 h 34 min), 1 antenna, handed to the ECO stage
      - 917,901 at synthesis with the SRAMs
      - channel-route-14.rst
+   * - channel-route-15
+     - partition
+     - 831179b, flow of 22583de (registered ports' buffers taken off after global placement) to detailed routing, ECO stage of 8416667; placement to global routing at 6 threads, detailed routing at 12
+     - ECO stage, its routing running when recorded
+     - -0.306 after the global route stage's repair, -1.073 after detailed routing, +0.031 after the ECO's sizing on routed parasitics (before its routing)
+     - -37.83 after detailed routing
+     - +0.079 slow, +0.017 fast after detailed routing; +0.051 fast after the ECO's hold repair
+     - 0
+     - 0 router markers and 0 antennas after the route stage (11 iterations and one antenna round, 1 h 4 min); the ECO's routing of its changed nets held 69 markers and was stopped, then run again with rerouting rounds
+     - 917,901 at synthesis with the SRAMs
+     - channel-route-15.rst
 
 make signoff
 ------------
