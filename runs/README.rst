@@ -448,7 +448,7 @@ before the clock tree and routing, and read "not run".
      - -37.83 after detailed routing
      - +0.079 slow, +0.017 fast after detailed routing; +0.051 fast after the ECO's hold repair
      - 0
-     - 0 router markers and 0 antennas after the route stage (11 iterations and one antenna round, 1 h 4 min); the ECO's routing of its changed nets held 69 markers and was stopped, then run again with rerouting rounds
+     - 0 router markers and 0 antennas after the route stage (11 iterations and one antenna round, 1 h 4 min); the ECO's routing of its changed nets held 69 markers and was stopped; run again with rerouting rounds it was left on 9 at the lower die-state SRAM's south-east corner after its first round
      - 917,901 at synthesis with the SRAMs
      - channel-route-15.rst
 

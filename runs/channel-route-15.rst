@@ -131,4 +131,22 @@ route stage had left none. That run of the stage was stopped.
 The ECO stage now stops its routing after 8 iterations and routes again up
 to three times round the markers left, each time taking the wires off every
 net within 20 um of a marker (commit 8416667). Its run on channel-route-15's
-routed database ECO_STATUS
+routed database (``make channel-final ... THREADS=12``, which ran the ECO
+stage) repeated the sizing above; its first routing ended at 9 markers
+(1038, 196, 192, 117, 71, 69, 69, 9), and its first round, with 162 nets
+cleared round them, ended at 9 again (1422, 244, 166, 120, 61, 38, 9, 9, 9).
+The 9 markers lie at the south-east corner of the lower die-state SRAM,
+within a few um of (713, 309) um, on its keep-out edge: Metal2 spacing to
+the macro, Metal3 and Metal4 shorts between die-state nets, and one Metal5
+spacing to a ``VSS`` strap. Its second round was running when this record
+was written; its end, the extraction after it, the final stage, the views
+and sign-off are not in this record.
+
+Next
+----
+
+The markers are where the tree stage's global routing overflowed in the
+first try above, where the die state's time region meets the SRAM's east
+end, and the ECO's sized cells there come from the region's paths. A
+remedy belongs at that corner (room for the wires round the macro's corner,
+or the sized cells kept off it) and is not tried here.
