@@ -94,11 +94,15 @@ CHANNEL_DRT_ENV = \
   RCX_RULES=$(CHANNEL_RCX_RULES)
 
 # Timing fixes on the routed database
-# The ECO's routing stops after ECO_ROUTE_ITERATIONS, and routes again round
-# the markers left, up to ECO_REROUTE_ROUNDS times.
+# The ECO routes every signal net again from its guides (ECO_ROUTE_ALL),
+# with the route stage's iteration limit; its routing stops after
+# ECO_ROUTE_ITERATIONS, and routes again round the markers left, up to
+# ECO_REROUTE_ROUNDS times. Since every wire changes, sizing aims at a
+# setup margin of 0.08 ns, which leaves room for the new wires' spread.
 CHANNEL_ECO_ENV = \
   REROUTE_REACH=20 \
-  ECO_ROUTE_ITERATIONS=8 \
+  ECO_ROUTE_ALL=1 \
+  ECO_ROUTE_ITERATIONS=30 \
   ECO_REROUTE_ROUNDS=3 \
   SPLIT_BUFFER=sg13g2_buf_8 \
   SLOW_LIBS="$(CHANNEL_SLOW_LIBS)" \
@@ -108,7 +112,7 @@ CHANNEL_ECO_ENV = \
   ANTENNA_DIODE=sg13g2_antennanp \
   ANTENNA_ROUNDS=3 \
   RCX_RULES=$(CHANNEL_RCX_RULES) \
-  SETUP_MARGIN=0.03 \
+  SETUP_MARGIN=0.08 \
   HOLD_MARGIN=0.05
 
 # Fill and final checks

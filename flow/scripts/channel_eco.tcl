@@ -151,6 +151,27 @@ global_route -end_incremental -congestion_report_file $stage_dir/5_3_congestion_
 global_connect
 check_supplies
 
+# Route every signal net again from its guides
+# With only the changed nets free, the router stays on markers in the
+# channel between the lower die-state SRAM's east end and the die state's
+# rows: channel-route-15's and channel-route-16's ECO routing ended on the
+# same 9 markers there, and rounds that freed every net within 20 and then
+# 40 um of them ended on 113 and 158, while the route stage, with every net free, routes the
+# same guides with none. With ECO_ROUTE_ALL set, every signal net's wires
+# are taken off here, the guides kept, and the whole partition is routed
+# again.
+if { $::env(ECO_ROUTE_ALL) } {
+  set all 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr all
+  }
+  puts "eco: wires taken off all $all routed signal nets, to be routed again from their guides"
+}
+
 # Route the changed nets
 set blockages [clear_violations $stage_dir/5_2_route_drc.rpt]
 set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1 \
