@@ -32,6 +32,20 @@ if { $markers > 0 || $antennas > 0 } {
   error "final: the filled layout is not clean; see 6_final_drc.rpt, 6_final_antennas.rpt and 6_final-failed.odb"
 }
 
+# Take off the routing blockages
+# The route stage's Metal5 blockages along the SRAMs' edges steer the
+# router only. Left in the DEF, they have no layer in the GDS layer map, and
+# streaming stops on them.
+set block [ord::get_db_block]
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  if { [$obstruction getInstance] eq "NULL" } {
+    odb::dbObstruction_destroy $obstruction
+    incr obstructions
+  }
+}
+puts "final: $obstructions routing blockages taken off"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $stage_dir/6_final.odb
 write_def $stage_dir/6_final.def
