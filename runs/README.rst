@@ -3,7 +3,11 @@ Runs
 
 Each row is one run of the flow. ``runs/signoff.csv`` holds the main figures
 of the last full sign-off run of each level, written by ``signoff run
---record``, against which later runs are compared. Runs before channel-place-3 were made in
+--record``, against which later runs are compared; its figures come from
+the build of ``make signoff`` at commit 373ead7 (channel-route-6 and
+top-route-13, the top's from ``signoff run`` at 593faf1 on that build), the
+layout before the repairs, since no level with the repairs has read SIGNOFF
+PASS. Runs before channel-place-3 were made in
 working folders on RTL between the commits named; the runs named in the README
 were made from the commit given there. Hold, overflow and DRC are not measured
 before the clock tree and routing, and read "not run".
@@ -451,6 +455,17 @@ before the clock tree and routing, and read "not run".
      - 0 router markers and 0 antennas after the route stage (11 iterations and one antenna round, 1 h 4 min); the ECO's routing of its changed nets held 69 markers and was stopped; run again with rerouting rounds it was left on 9 at the lower die-state SRAM's south-east corner after its first round
      - 917,901 at synthesis with the SRAMs
      - channel-route-15.rst
+   * - channel-route-16
+     - partition
+     - 831179b, flow of 69d4086 to detailed routing (rebuilt from committed files, detailed routing at 12 threads), ECO stage of 47de79d (every signal net routed again) at 12 threads, final stage of fd08078
+     - final, GDS, views and ``signoff run`` (see its record)
+     - -0.306 after the global route stage's repair, -1.073 after detailed routing, +0.089 after the ECO's sizing on routed parasitics, -0.105 after the ECO's routing and at the final stage
+     - -0.22 at the final stage
+     - +0.030 slow, +0.005 fast at the final stage
+     - 0
+     - 0 router markers and 0 antennas after the ECO (its first routing of the changed nets alone ended on 9 markers, as in channel-route-15)
+     - 917,901 at synthesis with the SRAMs
+     - channel-route-16.rst
 
 make signoff
 ------------
