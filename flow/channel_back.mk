@@ -98,7 +98,8 @@ CHANNEL_DRT_ENV = \
 # with the route stage's iteration limit; its routing stops after
 # ECO_ROUTE_ITERATIONS, and routes again round the markers left, up to
 # ECO_REROUTE_ROUNDS times. Since every wire changes, sizing aims at a
-# setup margin of 0.08 ns, which leaves room for the new wires' spread.
+# setup margin of 0.08 ns; the new wires can still take more than that from
+# a path, and the stage reports the slack after them without repairing it.
 CHANNEL_ECO_ENV = \
   REROUTE_REACH=20 \
   ECO_ROUTE_ALL=1 \

@@ -152,14 +152,12 @@ global_connect
 check_supplies
 
 # Route every signal net again from its guides
-# With only the changed nets free, the router stays on markers in the
-# channel between the lower die-state SRAM's east end and the die state's
-# rows: channel-route-15's and channel-route-16's ECO routing ended on the
-# same 9 markers there, and rounds that freed every net within 20 and then
-# 40 um of them ended on 113 and 158, while the route stage, with every net free, routes the
-# same guides with none. With ECO_ROUTE_ALL set, every signal net's wires
-# are taken off here, the guides kept, and the whole partition is routed
-# again.
+# With only the changed nets free, the router can not make room where the
+# incremental global routing sends changed nets through a channel that other
+# wires already fill, such as the one between the lower die-state SRAM's
+# east end and the die state's rows; with every net free, it routes the same
+# guides clean. With ECO_ROUTE_ALL set, every signal net's wires are taken
+# off here, the guides kept, and the whole partition is routed again.
 if { $::env(ECO_ROUTE_ALL) } {
   set all 0
   foreach net [$block getNets] {
@@ -172,7 +170,7 @@ if { $::env(ECO_ROUTE_ALL) } {
   puts "eco: wires taken off all $all routed signal nets, to be routed again from their guides"
 }
 
-# Route the changed nets
+# Route the changed nets, or every net
 set blockages [clear_violations $stage_dir/5_2_route_drc.rpt]
 set route_args [list -output_drc $stage_dir/5_3_eco_drc.rpt -output_maze $stage_dir/5_3_maze.log -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
@@ -182,11 +180,8 @@ foreach blockage $blockages {
 }
 
 # Route again round the markers that are left
-# With only the changed nets free, the router can stay on markers where the
-# cells are dense: channel-route-15's ECO routing held 69 markers at the
-# east end of the lower die-state SRAM from its fifth iteration on, where
-# the route stage, with every net free, had left none. Each round takes the
-# wires off every net within REROUTE_REACH of a marker and routes again.
+# Each round takes the wires off every net within REROUTE_REACH of a marker
+# and routes again.
 for {set round 1} {$round <= $::env(ECO_REROUTE_ROUNDS) && [drt::detailed_route_num_drvs] > 0} {incr round} {
   puts "eco: [drt::detailed_route_num_drvs] router markers left, routing round $round round them"
   file copy -force $stage_dir/5_3_eco_drc.rpt $stage_dir/5_3_eco_drc_round$round.rpt
