@@ -16,7 +16,7 @@ each level enough room to close on its own.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every partition port is registered within about 100 um of its pin, and the
+Every partition port is registered within about 110 um of its pin, and the
 partition needs little of the cycle at its ports. The partition starts with
 3.0 ns and the top with the rest of the 8.5 ns cycle. The figures below show
 that this split leaves margin on both sides. It stays as it is until placed

@@ -55,18 +55,18 @@ the end that faces the channel, in groups by interface from west to east:
 ``beat_*``, ``rec_*``, ``evt_*``, ``cfg_*``, ``cap_*``, ``sts_*``, ``chan_id``,
 ``clk``, ``rst_n``, ``scan_*`` and ``test_mode``. The window can not start
 further west, because a mirrored east copy's window must end short of egress
-lane 0 at the top. The placement stage puts each port register at the free
-place nearest its pin and fixes it there, and fails if one lies more than
-100 um from its pin (measured along x plus y). Placement leaves no buffer
-between a port register and its pin: it buffers every port while it spreads
-the cells and then takes the registered ports' buffers off, since a row of
-buffers above the register band made every port net cross the band twice
-and held the router's last markers in the window. The ports without a
-register of their own (the scan ports, ``rst_n``, ``scan_en`` and
-``test_mode``) keep their buffers. Hold repair later puts a delay cell
-between an input pin and its register where the input's hold needs it. Signals route on Metal2 to
-Metal5. Over each SRAM, signals keep off Metal5 within 12 um of its north and
-south edges. Metal4 is blocked over the macro, so a Metal5 track between two of
+lane 0 at the top. The placement stage buffers every port. It puts each
+registered port's buffer at the free place nearest its pin and the port's
+register at the free place nearest after it, fixes both there, and fails if a
+register lies more than 110 um from its pin (measured along x plus y); the
+buffers' places take the rows nearest the pins, so the registers reach about
+108 um. The port net runs from the pin to its buffer and on to the register
+inside the register band, and crosses the band once. The port buffers are kept
+out of repair. The ports without a register of their own (the scan ports,
+``rst_n``, ``scan_en`` and ``test_mode``) have buffers that the placer places.
+Hold repair puts a delay cell between a port buffer and its register where the
+input's hold needs it. Signals route on Metal2 to Metal5. Over each SRAM,
+signals keep off Metal5 within 12 um of its north and south edges. Metal4 is blocked over the macro, so a Metal5 track between two of
 its straps can be reached only from the straps' ends, and a global route that
 took such a track beside the edge had the router cross the edge strap to reach
 the row.

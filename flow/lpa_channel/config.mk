@@ -26,17 +26,17 @@ export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADD
 # Map at the slow corner, where the clock is closed
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# No delay target for abc
-# The flow's area script for abc reads no delay target, so
-# ABC_CLOCK_PERIOD_IN_PS changes nothing here: at 8.5 and 5 ns the netlist
-# came out the same. abc recovers area on every cone up to the longest one,
-# which turned the die state's 52-bit subtractions into carries rippling
-# through 44 gates (run channel-route-2). The die state therefore subtracts
-# times in blocks of 13 bits with a carry select in its RTL.
-
-# Map with abc's area script, which gave shorter paths than the default
-# script on this kit.
-export ABC_AREA = 1
+# Map with abc's speed script
+# The speed script maps for delay against the clock period, which the flow
+# reads from the constraints (8500 ps). The die state's single-cycle update
+# is the partition's longest path: from the die-state SRAM's read registers
+# to update_pending_write, the area script, which recovers area on every cone
+# up to the longest one, mapped it in 55 cells (5.2 ns at the slow corner
+# before placement), and the speed script in about 29 (4.5 ns), for about 1%
+# more cell area. The die state subtracts times in blocks of 13 bits with a
+# carry select in its RTL, so that no mapping can turn its 52-bit
+# subtractions into one carry chain.
+export ABC_AREA = 0
 
 # Map the die state and the decoder apart from the rest
 # abc recovers area on every cone up to the depth of the deepest path that it

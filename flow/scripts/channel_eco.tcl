@@ -196,7 +196,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   puts "eco: antenna repair, round $round"
-  repair_antennas $::env(ANTENNA_DIODE)
+  repair_port_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $stage_dir/5_3_antennas.rpt]

@@ -27,17 +27,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Count the buffers of the design
-proc count_buffers { } {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Find the register of every port
 # An output counts as registered when a flop drives it, and an input when its
 # only loads are one or two flops. Scan chains are not stitched yet.
@@ -104,11 +93,14 @@ foreach row $rows {
   dict set occupied [lrange $row 0 1] {}
 }
 
-# Place every port register next to its pin
-# Registers of pins near the middle of the zone go first and take the places
-# closest to the edge, and those of the outer pins spread sideways. They
-# stay fixed from here on, so that their logic comes to them and the buffers
-# of later repairs can not push them away. Each one is given the width of
+# Place every port register and its buffer next to the pin
+# Ports near the middle of the zone go first and take the places closest to
+# the edge, and those of the outer pins spread sideways. Each port's buffer
+# takes the free place nearest its pin, and its registers the places nearest
+# after it, so that the port net runs from the pin to the buffer and on to
+# the register without crossing the band twice. Registers and buffers stay
+# fixed from here on, so that their logic comes to them and the buffers of
+# later repairs can not push them away. Each register is given the width of
 # its widest drive strength, so that repair can size it up in place.
 set order {}
 foreach {name instances} $port_registers {
@@ -116,7 +108,7 @@ foreach {name instances} $port_registers {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach inst $instances {
-    lappend order [list $pin_x $pin_y $inst]
+    lappend order [list $pin_x $pin_y $inst $name]
   }
 }
 set zone_middle [expr {([tcl::mathfunc::min {*}[lmap entry $order {lindex $entry 0}]] \
@@ -124,26 +116,39 @@ set zone_middle [expr {([tcl::mathfunc::min {*}[lmap entry $order {lindex $entry
 set order [lsort -command [list apply {{middle a b} {
   expr {abs([lindex $a 0] - $middle) < abs([lindex $b 0] - $middle) ? -1 : 1}
 }} $zone_middle] $order]
-set widest [widest_in_family]
-set farthest 0
-foreach entry $order {
-  lassign $entry pin_x pin_y inst
-  set width [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]]
+proc take_site { rows width pin_x pin_y what } {
   set best [nearest_site $rows $width $pin_x $pin_y]
   if { $best eq {} } {
-    error "place: no room near the pins for [$inst getName]"
+    error "place: no room near the pins for $what"
   }
   lassign $best distance x row
   lassign $row y row_left
   set key [list $y $row_left]
-  dict set occupied $key [lsort -integer -index 0 [concat [dict get $occupied $key] [list [list $x [expr {$x + $width}]]]]]
-  $inst setOrient [lindex $row 3]
+  dict set ::occupied $key [lsort -integer -index 0 [concat [dict get $::occupied $key] [list [list $x [expr {$x + $width}]]]]]
+  return [list $distance $x $y [lindex $row 3]]
+}
+
+set widest [widest_in_family]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set buffer_sites {}
+set farthest 0
+set farthest_buffer 0
+foreach entry $order {
+  lassign $entry pin_x pin_y inst name
+  if { ![dict exists $buffer_sites $name] } {
+    set site [take_site $rows [$buffer_master getWidth] $pin_x $pin_y "the buffer of $name"]
+    dict set buffer_sites $name [lrange $site 1 end]
+    set farthest_buffer [expr {max($farthest_buffer, [lindex $site 0])}]
+  }
+  set width [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]]
+  lassign [take_site $rows $width $pin_x $pin_y [$inst getName]] distance x y orient
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "place: %d port registers fixed next to their pins, at most %.1f um away" \
-  [llength $order] [expr {double($farthest) / $dbu}]]
+puts [format "place: %d port registers fixed next to their pins, at most %.1f um away, and %d buffer places at most %.1f um away" \
+  [llength $order] [expr {double($farthest) / $dbu}] [dict size $buffer_sites] [expr {double($farthest_buffer) / $dbu}]]
 
 # Order the chains from a first placement
 global_placement -skip_nesterov_place
@@ -153,8 +158,30 @@ set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
   -scan_out_name_pattern {scan_out[{}]}
 execute_dft_plan
 
-# Isolate the ports for global placement
-buffer_ports
+# Buffer every port
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# Fix each registered port's buffer at its place
+# The buffers are kept out of repair, which could otherwise size them out
+# of their places or take them off, and sign-off asks for a buffer at every
+# port. The net between a pin and its buffer is kept out as well: hold
+# repair inserts its delay cell on the first net of a path that it may
+# change, and on a net whose only load is the fixed buffer it stops
+# (RSZ-3009), so its delay cells go between the buffer and the register.
+dict for {name site} $buffer_sites {
+  set iterms [[[$block findBTerm $name] getNet] getITerms]
+  set buffer [[lindex $iterms 0] getInst]
+  if { [llength $iterms] != 1 || [[$buffer getMaster] getName] ne $::env(PORT_BUFFER) } {
+    error "place: port $name has no buffer of its own"
+  }
+  lassign $site x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  [[$block findBTerm $name] getNet] setDoNotTouch 1
+}
+puts "place: [dict size $buffer_sites] port buffers fixed between their pins and registers"
 
 # Fix the flops that an SRAM output drives beside their pins
 # Left to the timing-driven placer, they loaded six SRAM outputs over their
@@ -226,41 +253,6 @@ puts [format "place: %d cells of the die state's time subtractions (%.0f um2) ke
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {30 15}
 odb::dbGroup_destroy $times_group
 odb::dbRegion_destroy $times_region
-
-# Take the buffers off the registered ports
-# Each port register lies next to its pin and drives or loads it directly,
-# sized up in its reserved width where the port needs it. With a buffer on
-# each port, the buffers stood in a row above the register band, every port
-# net crossed the band twice between its pin and its register, and the
-# router's last markers of channel-route-8 to channel-route-14 lay along the
-# top of the band. The scan ports keep their buffers, where the stitch stage
-# finds the ends of the chains. The buffers are taken off after global
-# placement, whose spreading with them is kept: taken off before it, the
-# placement moved so that the tree stage's global routing overflowed where
-# the die state's time region meets the east end of the lower die-state
-# SRAM (channel-route-15). remove_buffers takes every buffer of the design
-# when its argument names none, so each name is checked first.
-set port_buffers {}
-dict for {name instances} $port_registers {
-  set iterms [[[$block findBTerm $name] getNet] getITerms]
-  set buffer [[lindex $iterms 0] getInst]
-  if { [llength $iterms] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] } {
-    error "place: port $name has no buffer of its own"
-  }
-  lappend port_buffers [$buffer getName]
-}
-set buffers_before [count_buffers]
-remove_buffers {*}$port_buffers
-set removed [expr {$buffers_before - [count_buffers]}]
-if { $removed != [llength $port_buffers] } {
-  error "place: remove_buffers took $removed buffers for [llength $port_buffers] registered ports"
-}
-foreach name $port_buffers {
-  if { [$block findInst $name] ne "NULL" } {
-    error "place: the port buffer $name is still in place"
-  }
-}
-puts "place: $removed buffers taken off the registered ports"
 
 # Repair slew, capacitance and fanout, then legalize
 # Capacitance is held CAP_MARGIN percent below the kit's 0.3 pF, so that

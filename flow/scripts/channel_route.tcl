@@ -31,7 +31,9 @@ if { $step eq "global" } {
   # Protect the inputs with diodes
   # The top sees this partition through an abstract without antenna figures,
   # so a long top-level net into an input is not repaired there. Each input
-  # gets its own diode beside the cell that it drives.
+  # gets its own diode beside the cell that it drives, its port buffer. The
+  # net between a pin and its buffer is dont_touch, which is lifted for the
+  # diode's connection.
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   set diodes 0
@@ -43,7 +45,10 @@ if { $step eq "global" } {
     set load [[lindex [$net getITerms] 0] getInst]
     set name [regsub -all {[][]} [$bterm getName] _]
     set diode [odb::dbInst_create $block $diode_master "port_diode_$name"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation {*}[$load getLocation]
     $diode setPlacementStatus PLACED
     incr diodes
@@ -111,7 +116,7 @@ if { $step eq "global" } {
   # Protect the long nets with diodes
   # Repair with a ratio margin, since each round after detailed routing costs
   # another pass of the router
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  repair_port_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   check_antennas -report_file $stage_dir/5_1_antennas.rpt
   check_placement -verbose
@@ -167,7 +172,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     break
   }
   puts "route: antenna repair, round $round"
-  repair_antennas $::env(ANTENNA_DIODE)
+  repair_port_antennas $::env(ANTENNA_DIODE)
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $stage_dir/5_2_antennas.rpt]

@@ -479,6 +479,25 @@ proc restore_regions { saved } {
   }
 }
 
+# Repair antennas, the partition's port nets included
+# The net between each partition port and its fixed buffer is dont_touch,
+# so that repair leaves it alone, but a long one needs its diode like any
+# other, and repair_antennas stops on a net that is dont_touch (ODB-0373).
+proc repair_port_antennas { args } {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net ne "NULL" && [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # Repair antennas, the probe nets included
 # The NAND probe nets stay free of buffers, but a long probe net needs its
 # diode like any other, and repair_antennas stops on a net that is
