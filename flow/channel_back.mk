@@ -192,7 +192,8 @@ $(CHANNEL_DIR)/5_3_eco.odb: $(CHANNEL_DIR)/eco.stamp
 
 $(CHANNEL_DIR)/final.stamp: $(CHANNEL_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ -s '$(CHANNEL_ENV) $(CHANNEL_BACK_ENV) $(CHANNEL_FINAL_ENV)' $< $(CHANNEL_SDC) \
-	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/channel_final.tcl
+	  flow/scripts/common.tcl flow/scripts/parasitics.tcl flow/scripts/corners.tcl flow/scripts/supplies.tcl \
+	  flow/scripts/channel_final.tcl
 
 # The final stage also writes 6_final.def, 6_final.v, 6_final.spef and 6_final.sdc
 $(CHANNEL_DIR)/6_final.odb: $(CHANNEL_DIR)/final.stamp

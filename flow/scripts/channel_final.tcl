@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/supplies.tcl
 set stage_dir $::env(STAGE_DIR)
 set report $stage_dir/6_final_timing.rpt
 file delete $report
@@ -17,7 +18,13 @@ set block [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_macros
-global_connect
+
+# Connect every cell's supply pins, the port buffers' included
+# The port buffers are dont_touch from placement on, and the stages' own
+# global_connect skips them (ODB-0383); the netlist and DEF written below
+# need their supply pins.
+puts "final: supply pins connected with [connect_all_supplies] dont_touch cells"
+check_supply_pins final
 check_supplies
 
 # Check the filled layout with the router's own rules
