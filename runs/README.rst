@@ -3,11 +3,13 @@ Runs
 
 Each row is one run of the flow. ``runs/signoff.csv`` holds the main figures
 of the last full sign-off run of each level, written by ``signoff run
---record``, against which later runs are compared; its figures come from
-the build of ``make signoff`` at commit 373ead7 (channel-route-6 and
-top-route-13, the top's from ``signoff run`` at 593faf1 on that build), the
-layout before the repairs, since no level with the repairs has read SIGNOFF
-PASS. Runs before channel-place-3 were made in
+--record``, against which later runs are compared. The partition's come from
+``signoff run signoff/lpa_channel.toml --record -j 4`` on channel-route-17
+(commit 917db93, SIGNOFF PASS with 29 checks, the record check not compared
+in that run), the partition with the repairs. The top's come from the build
+of ``make signoff`` at commit 373ead7 (top-route-13, from ``signoff run`` at
+593faf1 on that build), the layout before the repairs, since no top with the
+repairs has read SIGNOFF PASS. Runs before channel-place-3 were made in
 working folders on RTL between the commits named; the runs named in the README
 were made from the commit given there. Hold, overflow and DRC are not measured
 before the clock tree and routing, and read "not run".
@@ -466,6 +468,17 @@ before the clock tree and routing, and read "not run".
      - 0 router markers and 0 antennas after the ECO (its first routing of the changed nets alone ended on 9 markers, as in channel-route-15)
      - 917,901 at synthesis with the SRAMs
      - channel-route-16.rst
+   * - channel-route-17
+     - partition
+     - 831179b, flow of a689058 (abc's speed script, a fixed buffer on every port) to the ECO stage, final stage of 917db93 (the port buffers' supply pins connected); built from committed files, detailed routing and the ECO at 12 threads
+     - final, GDS, views and ``signoff run`` (see its record)
+     - -0.107 after the global route stage's repair, -0.892 after detailed routing, +0.037 after the ECO's sizing on routed parasitics, +0.034 after the ECO's routing and at the final stage
+     - 0 at the final stage
+     - +0.161 slow, +0.055 fast at the final stage
+     - 0
+     - 0 router markers after the route stage (8 iterations and one antenna round), which left 2 antennas to the ECO; 0 markers and 0 antennas after the ECO
+     - 926,279 at synthesis with the SRAMs; 592,042 placed without the SRAMs in sign-off
+     - channel-route-17.rst
 
 make signoff
 ------------

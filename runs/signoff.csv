@@ -2,18 +2,18 @@ name,figure,value
 lpa_channel,bench_beat_rate,1
 lpa_channel,bench_record_rate,2
 lpa_channel,bench_trigger_latency,9
-lpa_channel,cell_area_um2,551855
+lpa_channel,cell_area_um2,592042
 lpa_channel,core_area_um2,1.37975e+06
 lpa_channel,die_area_um2,1.43325e+06
 lpa_channel,excepted_endpoints,0
 lpa_channel,exceptions,4
-lpa_channel,hold_slack_ns,0.05184
+lpa_channel,hold_slack_ns,0.055066
 lpa_channel,period_ns,8.5
-lpa_channel,power_mw,40.8945
-lpa_channel,setup_slack_ns,0.10882
-lpa_channel,synth_cells,23024
-lpa_channel,timed_endpoints,29466
-lpa_channel,wire_length_um,2.19643e+06
+lpa_channel,power_mw,42.5613
+lpa_channel,setup_slack_ns,0.033679
+lpa_channel,synth_cells,21368
+lpa_channel,timed_endpoints,30264
+lpa_channel,wire_length_um,2.40231e+06
 lpa_top,bench_beat_rate,1
 lpa_top,bench_record_rate,2
 lpa_top,bench_trigger_latency,9
