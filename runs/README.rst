@@ -6,7 +6,8 @@ of the last full sign-off run of each level, written by ``signoff run
 --record``, against which later runs are compared. The partition's come from
 ``signoff run signoff/lpa_channel.toml --record -j 4`` on channel-route-17
 (commit 917db93, SIGNOFF PASS with 29 checks, the record check not compared
-in that run), the partition with the repairs. The top's come from the build
+in that run; the run after it compared them and read SIGNOFF PASS with 30),
+the partition with the repairs. The top's come from the build
 of ``make signoff`` at commit 373ead7 (top-route-13, from ``signoff run`` at
 593faf1 on that build), the layout before the repairs, since no top with the
 repairs has read SIGNOFF PASS. Runs before channel-place-3 were made in
@@ -479,6 +480,17 @@ before the clock tree and routing, and read "not run".
      - 0 router markers after the route stage (8 iterations and one antenna round), which left 2 antennas to the ECO; 0 markers and 0 antennas after the ECO
      - 926,279 at synthesis with the SRAMs; 592,042 placed without the SRAMs in sign-off
      - channel-route-17.rst
+   * - top-route-14
+     - top
+     - 831179b, flow of 917db93 on channel-route-17's final views, ``make top-final`` at 10 threads, built from committed files
+     - final, GDS, hand-off, ``signoff run`` (see its record)
+     - +0.003 after the clock tree; -0.068 after the global route stage's repair; -0.421 after detailed routing; +0.085 after one ECO round and at the final stage
+     - 0 at the final stage
+     - +0.098 slow, +0.039 fast at the final stage
+     - 0
+     - 4 router markers after the route stage (Metal3 spacing at the PHY keep-out's west end), 0 markers and 0 antennas after the ECO
+     - 42,583 cells without fill
+     - top-route-14.rst
 
 make signoff
 ------------

@@ -142,3 +142,9 @@ then wrote these figures to ``runs/signoff.csv`` and read::
 This build was made stage by stage from committed files, not by ``make
 signoff`` from a clean checkout, and at 12 threads for detailed routing and
 the ECO where ``make signoff`` uses its own thread count.
+
+A third ``signoff run signoff/lpa_channel.toml -j 4`` on the same build,
+against the renewed figures, read::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS lpa_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
